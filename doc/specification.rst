@@ -489,11 +489,50 @@ Test protocol
 ~~~~~~~~~~~~~
 
 In shift ``clk_core`` is held low. Both ``clk_core`` and ``clk_test`` are
-stopped low for at least 60 ns before and after every change of ``scan_en``, so
-the clock muxes switch only with both inputs low; the last group's pulse at the
-slow corner ends about 48 ns after the ``clk_test`` edge. In shift the tester
-drives ``scan_in`` and the other inputs 32 ns after the rising edge of
-``clk_test`` at the port, and strobes ``scan_out`` 38 ns after it.
+stopped low for at least 80 ns before and after every change of ``scan_en``, so
+the clock muxes switch only with both inputs low. The last group's pulse ends
+about 57 ns after the ``clk_test`` edge at the slow corner.
+
+A stagger step is 15 ``sg13g2_dlygate4sd3_1`` cells: 3.6 to 3.7 ns at the fast
+corner (3.46 ns with the early derate) and 8.4 to 8.9 ns at the slow corner. The
+kit's delay cells slow by 2.1 to 2.4 times from fast to slow, so four steps
+span 15 to 36 ns and one drive time cannot serve every group. The tester
+therefore drives and strobes each group's scan ports at the group's own times,
+measured from the rising edge of ``clk_test`` at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Steps
+     - ``scan_in`` drive
+     - ``scan_out`` strobe
+   * - link 0
+     - 0
+     - 30 ns
+     - 30 ns
+   * - link 1
+     - 1
+     - 30 ns
+     - 30 ns
+   * - top
+     - 2
+     - 30 ns
+     - 35 ns
+   * - link 2
+     - 3
+     - 6 ns
+     - 4 ns, in the next period
+   * - link 3
+     - 4
+     - 6 ns
+     - 8 ns, in the next period
+
+A group at ``s`` steps captures between about ``3.5s + 1`` ns (fast) and
+``9.3s + 2.5`` ns (slow, with tree and derate) after the edge. Each drive time
+lies after the slow capture of its own period and before the fast capture of
+the next, and each strobe after the slow output of its group and before the
+fast output of the next shift. The other inputs are held steady in shift.
 
 Floorplan
 ---------
@@ -522,6 +561,8 @@ is 48% in the partition and 52% in the top strip. The outline is sized from
 placed area and fixed at RTL freeze.
 
 .. include:: sizes.rst
+
+.. include:: budgets.rst
 
 Power grid
 ----------

@@ -1,0 +1,101 @@
+BUILD := build
+PYTHON ?= python3
+THREADS ?= 4
+export PDK_ROOT ?= /opt/pdk
+
+LEVELS := iqf_link iqf_top
+
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+RTL_iqf_top := $(call json_files,design.json)
+RTL_iqf_link := $(call json_files,designs/iqf_link.json)
+
+# constraints that synthesis and layout read
+SDC_iqf_link := flow/sdc/iqf_link_func.sdc
+SDC_iqf_top := flow/sdc/iqf_top_func.sdc
+LAYOUT_SDC_iqf_link := flow/sdc/iqf_link_layout.sdc
+LAYOUT_SDC_iqf_top := flow/sdc/iqf_top_layout.sdc
+
+CLOCKS_iqf_link := clk
+CLOCKS_iqf_top := clk_core clk_reg clk_test
+RESETS_iqf_link := rst_n
+RESETS_iqf_top := rst_core_n rst_reg_n
+BLACKBOX_iqf_top := iqf_link
+
+SYNTH_NETLIST_iqf_link := $(BUILD)/iqf_link/synth.v
+SYNTH_NETLIST_iqf_top := $(BUILD)/iqf_top/synth.v
+
+.PHONY: all synth place equiv early check ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+FORCE:
+
+# A stage depends on a stamp of its inputs' contents, which is rewritten only when they change,
+# so that dates alone never redo a stage: $(call stamp,FILES,WORDS)
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+include tools/synth.mk
+ifneq ($(wildcard tools/layout.mk),)
+include tools/layout.mk
+include tools/ci.mk
+else
+place check ci-flow:
+	@echo "the layout rules, tools/layout.mk, are missing"; exit 1
+endif
+
+synth: $(SYNTH_NETLIST_iqf_link) $(SYNTH_NETLIST_iqf_top)
+
+# constraints and taps of both levels before routing; the top's paths into the partition are
+# judged once the partition's timing views exist at every corner
+SIGNOFF := signoff
+SIGNOFF_RUN := $(SIGNOFF) run -D build=$(BUILD)
+PLACED_DEF_iqf_link ?= $(BUILD)/iqf_link/place.def
+EARLY_iqf_link := $(PLACED_DEF_iqf_link)
+EARLY_iqf_top ?= $(SYNTH_NETLIST_iqf_top)
+EARLY_VIEWS_iqf_top = $(wildcard $(BUILD)/iqf_link/iqf_link_*.lib)
+
+define early_rules
+$(BUILD)/$(1)/early.stamp: $(EARLY_$(1)) FORCE
+	$$(call stamp,$(EARLY_$(1)) $(EARLY_VIEWS_$(1)) signoff/$(1).toml signoff/$(1).limits.toml flow/sdc/common.sdc $(wildcard flow/sdc/$(1)_*.sdc) $(RTL_$(1)),early)
+
+$(BUILD)/$(1)/early.pass: $(BUILD)/$(1)/early.stamp
+	$(SIGNOFF_RUN) signoff/$(1).toml --early $(EARLY_$(1)) > $(BUILD)/$(1)/early.log 2>&1 || { tail -40 $(BUILD)/$(1)/early.log; exit 1; }
+	tail -1 $(BUILD)/$(1)/early.log | grep -q 'SIGNOFF PARTIAL' || { tail -40 $(BUILD)/$(1)/early.log; exit 1; }
+	tail -1 $(BUILD)/$(1)/early.log > $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+early: $(BUILD)/iqf_link/early.pass $(BUILD)/iqf_top/early.pass
+
+# whole sign-off, partition first
+signoff:
+	$(SIGNOFF_RUN) signoff/iqf_link.toml
+	$(SIGNOFF_RUN) signoff/iqf_top.toml
+
+# continuous integration
+CI := $(BUILD)/ci
+
+$(CI)/%.bench: FORCE
+	@mkdir -p $(CI)
+	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench --out $(CI)/$* > $(CI)/$*.log 2>&1 || { tail -40 $(CI)/$*.log; exit 1; }
+	tail -1 $(CI)/$*.log > $@
+
+ci:
+	$(MAKE) -k -j4 $(CI)/iqf_link.bench $(CI)/iqf_top.bench ci-flow ci-top
+
+.PHONY: ci-flow ci-top
+ifneq ($(wildcard tools/layout.mk),)
+ci-flow: $(BUILD)/iqf_link/placed_check.pass $(BUILD)/iqf_link/placed_check_negative.pass equiv-placed \
+  $(BUILD)/iqf_link/early.pass $(BUILD)/iqf_link/check.pass
+endif
+ci-top: $(BUILD)/iqf_top/early.pass
+
+clean:
+	rm -rf $(BUILD)/iqf_link $(BUILD)/iqf_top $(BUILD)/sweep $(CI)

@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each
+finding below gives the failing case that was shown, its severity, the fix or
+the reason for none, and the test or run that covers it. Runs are named by the
+bench's plusargs (``test=workload`` and so on).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight carriers of 8 samples need 32 TX reads a basic frame, and a limit
+       of 30 capped 15-bit IQ at 1,800 bits against 1,920.
+     - serious
+     - Port B of the TX banks serves only the packer, so 32 reads a frame are
+       allowed, and the scheduler reads every cycle with no bubble at a carrier
+       change.
+     - ``test=workload`` (figure 1,920), ``test=fifo`` (a table of exactly 32
+       reads)
+   * - R2
+     - A table switch at the local radio-frame strobe mixed layouts: reads for
+       the first frame run ahead of the strobe, receive data arrives a round
+       trip late, and a switch between two register writes activated half a
+       table.
+     - serious
+     - Commit bit with pending status, active copies in the partition,
+       transmit switching at the scheduler's own start of a stuffing cycle,
+       receive at the first received slot of the next cycle, table writes
+       refused while pending.
+     - ``test=switch`` (a carrier moved in mid-traffic with a loop of several
+       hundred basic frames, every sample checked on both sides)
+   * - R3
+     - A 1.92 Msps carrier has a sample in alternate frames, but receive had no
+       rate rule and slots no frame number, so every container was emitted.
+     - serious
+     - Stuffing defined from the frame number ``n`` of the stuffing cycle, RX
+       slots tagged with the received numbers, the unpacker applying the same
+       rule.
+     - ``test=rates`` (1.92, 3.84 and 23.04 Msps, odd containers)
+   * - R4
+     - The word FIFO was sized for narrow samples, but a legal table of wide
+       carriers followed by narrow ones needs more queued words.
+     - serious
+     - Lead and depth derived as the worst case over legal tables plus the
+       reads in flight (specification, Word FIFO and lead); empty words filled
+       at the FIFO output.
+     - ``test=fifo`` and the FIFO assertions in ``iqf_tx_packer``
+   * - R5
+     - A bare hyperframe event wraps every 66.7 us, so a 10 km fiber read about
+       31 us.
+     - serious
+     - The receive event carries the hyperframe number and the delay counts
+       from the transmitted hyperframe of the same number, over 20 bits.
+     - ``test=workload`` (loops of 5, 300, 2,000 and 9,000 cycles, each read
+       exactly)
+   * - R6
+     - The partition's Liberty view has unconditional arcs, so the top's case
+       analysis stops at its pins and inputs of links 2 and 3 missed shift hold
+       by one or two stagger steps.
+     - serious
+     - The gate that ``scan_en`` forces sits in the top, the last cell before
+       each partition input and the first after each output; partition views
+       are written with ``scan_en`` free.
+     - top shift hold at both corners; flat shift timing (not run yet)
+   * - R7
+     - A register reset alone made the core see a phantom request, a reset
+       during the core's sample wrote mixed bits, and a quick access after
+       reset was acknowledged without being done.
+     - serious
+     - Handshake flops cleared by both resets, address and data held in
+       registers without reset, no new request until the acknowledge falls,
+       ``reg_err`` at once during core reset, minimum reset lengths.
+     - ``test=resets``
+   * - R8
+     - Scan flops and growth put the planned partition at 55 to 57% and the top
+       strip above 60%.
+     - serious
+     - Outlines sized from placed area, utilization defined on the area where
+       cells can go.
+     - the floorplan check at placement
+   * - R9
+     - TopMetal2 runs horizontally in the kit, so the plan had no north-south
+       conductor to the taps on the north and south edges.
+     - serious
+     - TopMetal2 straps drawn north to south over the partitions' TopMetal1
+       straps, tied to the taps by TopMetal1 bars, at most 30 um wide with the
+       TM2.bR spacing.
+     - sign-off ``grid`` and ``ir`` at both levels (not run yet)
+   * - R10
+     - Both baseband ports run at 100% at the design point, RX cannot stall the
+       store, and one full TX ring could block the shared port.
+     - minor
+     - RX drops whole basic frames and counts them without reading a slot that
+       is written; TX discards beats of inactive carriers and waits at most one
+       frame on a full ring.
+     - ``test=backpressure``
+   * - R11
+     - The clock muxes switch on ``scan_en`` while the late groups' pulses run
+       past the period.
+     - minor
+     - The test protocol stops both clocks low around every ``scan_en``
+       change.
+     - the scan shift simulation (not built yet)
+   * - R12
+     - The 3 ns stagger was not defined at the registers, and a 5% derate takes
+       150 ps off it.
+     - minor
+     - Measured at the registers with derates, on rising edges, with a step
+       near 3.6 ns at the fast corner.
+     - the stagger measurement script (not built yet)
+   * - R13
+     - SRAM clock to ``DOUT`` and hold into ``DIN`` were best-case figures.
+     - minor
+     - Every ``DOUT`` bit registered at the pin; hold repair at both corners.
+     - sign-off slack at both corners (not run yet)
+   * - R14
+     - Every basic frame carries 1,920 payload bits by format, so the
+       throughput figure could not fail.
+     - minor
+     - The figure counts IQ sample bits carried end to end and checked, in a
+       window after sync and priming.
+     - ``test=workload``
+   * - R15
+     - Cell ceilings are twice the estimates.
+     - none
+     - No change: synthesis settings alone move the count by half.
+     - sign-off ``size``
+   * - R16
+     - The scan ports and the port-register check.
+     - none
+     - No change: each level's own registers are one shift group, so no offset
+       list is needed.
+     - sign-off ``clocks`` in shift
+
+Second review
+-------------
+
+These cases were found by reading the plan after the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The FIFO output consulted the new table's map of occupied words while
+       the old frame's last words were still queued, so a word used by the old
+       table and empty in the new one put every later word one place late.
+     - serious
+     - Every FIFO entry carries its word index and frame bit, and the output
+       sends the head only when its tag is the word due.
+     - ``test=switch``
+   * - S2
+     - Removing a carrier from a live link left its ring full while the
+       baseband kept sending, so its waiting beat blocked the shared TX port
+       until reset; a carrier that sent before its table was active did the
+       same.
+     - serious
+     - Beats for inactive carriers are accepted and discarded; a table switch
+       clears the ring of every carrier whose entry changed.
+     - ``test=switch``
+   * - S3
+     - A reset of one domain cleared the other domain's handshake flops
+       asynchronously, inside the setup window of the table registers.
+     - serious
+     - The other domain's reset passes a synchronizer for assertion and release
+       and acts as a synchronous clear; only a domain's own reset is
+       asynchronous.
+     - ``test=resets``
+   * - S4
+     - Stuffing restarted every radio frame, so a GSM carrier (325/4,608)
+       received 2,708 samples where 2,708.33 were due, and its ring filled
+       within two seconds.
+     - serious
+     - Stuffing counts over a cycle of three radio frames, sent as CYC in the
+       control word, and ``den`` must divide 115,200.
+     - ``test=rates`` and the model's self-test over a whole cycle
+   * - S5
+     - A commit could not finish on a link that receives nothing, and the plan
+       did not say whether tables could be written while a commit was pending.
+     - serious
+     - A link out of sync switches receive together with transmit; writes are
+       refused while a commit is pending; pending clears after both
+       directions.
+     - ``test=commit``

@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+read_kit
+read_verilog $netlist
+link_design $design
+read_constraints
+
+# placed area from the netlist, with the scan twins counted
+lassign [netlist_area] cell_area scan_growth
+set placed_area [expr {($cell_area + $scan_growth) * $placed_area_growth}]
+puts [format "floorplan: netlist cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2" \
+  $cell_area $scan_growth $placed_area]
+
+# outline: two SRAM rows with their halos, the band between sized for the target
+set block [ord::get_db_block]
+set db [ord::get_db]
+set srams [get_cells -hier -filter "ref_name == $sram_master"]
+set sram [$db findMaster $sram_master]
+set sram_width [expr {[$sram getWidth] / 1e3}]
+set sram_height [expr {[$sram getHeight] / 1e3}]
+set bank0_x [snap_up $sram_halo $site_width]
+set bank1_x [snap_up [expr {$bank0_x + $sram_width + $sram_gap}] $site_width]
+set die_width [snap_up [expr {$bank1_x + $sram_width + $sram_halo}] $site_width]
+set band_height [expr {max($min_band_height, $placed_area / $utilization_target / $die_width)}]
+set band_height [snap_up $band_height $row_height]
+set sram_zone [snap_up [expr {$sram_height + $sram_halo}] $row_height]
+set die_height [expr {$band_height + 2 * $sram_zone}]
+set band_bottom $sram_zone
+set band_top [expr {$sram_zone + $band_height}]
+puts [format "floorplan: die %.2f x %.2f um, band %.2f um high from y %.2f" \
+  $die_width $die_height $band_height $band_bottom]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $band_bottom $die_width $band_top]
+make_kit_tracks
+
+# the banks lie outside the rows, so odb places them
+# transmit banks along the north edge with pins facing south, receive banks along the south edge facing north
+foreach cell $srams {
+  set name [get_full_name $cell]
+  if {![regexp {(tx|rx)_bank([01])} $name -> direction index]} {
+    error "floorplan: no bank position for SRAM $name"
+  }
+  set inst [$block findInst $name]
+  set x [to_dbu [expr {$index == 0 ? $bank0_x : $bank1_x}]]
+  if {$direction eq "tx"} {
+    $inst setOrient R0
+    $inst setLocation $x [to_dbu [expr {$die_height - $sram_height}]]
+  } else {
+    $inst setOrient MX
+    $inst setLocation $x 0
+  }
+  $inst setPlacementStatus FIRM
+}
+if {[llength $srams] != 4} {
+  error "floorplan: expected four SRAM banks, found [llength $srams]"
+}
+
+# pins on the band's west and east edges
+constrain_pins left $west_pin_groups $band_bottom $band_top
+constrain_pins right $east_pin_groups $band_bottom $band_top
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -exclude top:* -exclude bottom:*
+
+save_stage floorplan

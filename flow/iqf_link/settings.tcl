@@ -1,0 +1,65 @@
+source [file join [file dirname [info script]] .. common kit.tcl]
+
+# design
+set design iqf_link
+set build_dir [setting LAYOUT_BUILD build/iqf_link]
+set netlist [setting LAYOUT_NETLIST $build_dir/synth.v]
+set sdc_file [setting LAYOUT_SDC flow/sdc/iqf_link_layout.sdc]
+set extra_lefs {}
+set extra_libs {}
+set thread_count 4
+
+# floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set utilization_target 0.48
+set placed_area_growth 1.06
+set sram_halo 10.0
+set sram_gap 20.0
+set min_band_height 200.0
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+
+# pin groups on the band's edges, listed north to south
+set west_pin_groups {
+  {bb_tx_tdata* bb_tx_tdest* bb_tx_tuser bb_tx_tvalid bb_tx_tready}
+  {cfg_tx_table*}
+  {mgmt_tx_word* tmr_*}
+  {clk rst_n test_mode scan_en scan_in* scan_out* cfg_commit}
+  {stat_* mgmt_rx_word*}
+  {cfg_rx_table*}
+  {bb_rx_tdata* bb_rx_tdest* bb_rx_tuser bb_rx_tvalid bb_rx_tready}
+}
+set east_pin_groups {
+  {link_tx_data* link_tx_k*}
+  {link_rx_data* link_rx_k*}
+}
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 10.0
+set strap_pitch 150.0
+set strap_offset 30.0
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 10.0
+set sram_strap_offset 2.0
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# scan
+set scan_chains 4
+set scan_first_chain 0
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set sync_first_stage {*stage1*}
+set hand_cells {*u_cell}
+
+# placement
+set place_density 0.55
+set place_seed 1

@@ -1,0 +1,102 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+read_kit
+read_verilog $netlist
+link_design $design
+read_constraints
+
+# placed area of the top's own cells, with the scan twins counted
+lassign [netlist_area] cell_area scan_growth
+set placed_area [expr {($cell_area + $scan_growth) * $placed_area_growth}]
+puts [format "floorplan: netlist cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2" \
+  $cell_area $scan_growth $placed_area]
+
+# outline: partitions stacked against the east edge, the strip's width sized for the target
+set block [ord::get_db_block]
+set db [ord::get_db]
+set links [lsort [get_cells -hier -filter "ref_name == $partition"]]
+if {[llength $links] != 4} {
+  error "floorplan: expected four partitions, found [llength $links]"
+}
+set master [$db findMaster $partition]
+set link_width [expr {[$master getWidth] / 1e3}]
+set link_height [expr {[$master getHeight] / 1e3}]
+set channel [snap_up $channel 0.42]
+set core_bottom [snap_up $edge_margin $row_height]
+set core_height [snap_up [expr {4 * $link_height + 3 * $channel}] $row_height]
+set core_top [expr {$core_bottom + $core_height}]
+set die_height [expr {$core_top + $core_bottom}]
+set strip_width [expr {max($min_strip_width, $placed_area / $utilization_target / $core_height)}]
+set strip_width [snap_up $strip_width $site_width]
+set link_x [snap_up [expr {$strip_width + $channel}] $site_width]
+set column_x [expr {$link_x + $link_width}]
+set die_width [snap_up [expr {$column_x + $port_column}] $site_width]
+puts [format "floorplan: die %.2f x %.2f um, strip %.2f um wide, partitions at x %.2f" \
+  $die_width $die_height $strip_width $link_x]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_bottom $die_width $core_top]
+make_kit_tracks
+
+# rows only in the strip and in the port column, the column's two sites clear of the partitions' edge
+set column_rows_x [expr {$column_x + 2 * $site_width}]
+set site_master [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_strip $site_master 0 [lindex $origin 1] $orient HORIZONTAL \
+    [expr {round($strip_width / $site_width)}] [to_dbu $site_width]
+  odb::dbRow_create $block ${name}_column $site_master [to_dbu $column_rows_x] [lindex $origin 1] $orient HORIZONTAL \
+    [expr {round(($die_width - $column_rows_x) / $site_width)}] [to_dbu $site_width]
+}
+
+# nothing between the strip and the port column: partitions and channels
+create_blockage -region [list $strip_width $core_bottom $column_x $core_top]
+
+# link 0 at the north, each partition one channel above the next
+set spans {}
+foreach cell $links {
+  set name [get_full_name $cell]
+  if {![regexp {link([0-3])} $name -> link]} {
+    error "floorplan: no position for partition $name"
+  }
+  set y [expr {$core_bottom + (3 - $link) * ($link_height + $channel)}]
+  set inst [$block findInst $name]
+  $inst setOrient R0
+  $inst setLocation [to_dbu $link_x] [to_dbu $y]
+  $inst setPlacementStatus FIRM
+  dict set spans $link [list $y [expr {$y + $link_height}]]
+}
+
+# register port, clocks and the top's chains at the middle of the west edge
+set middle [expr {$die_height / 2}]
+set middle_half [expr {([llength [get_ports $middle_pins]] + 8) * 0.42 / 2 + 20}]
+set middle_bottom [expr {$middle - $middle_half}]
+set middle_top [expr {$middle + $middle_half}]
+constrain_pins left [list $middle_pins] $middle_bottom $middle_top
+
+# each link's ports beside its own partition
+proc link_groups {groups link} {
+  set map [list %l $link %0 [expr {4 * $link}] %1 [expr {4 * $link + 1}] %2 [expr {4 * $link + 2}] %3 [expr {4 * $link + 3}]]
+  lmap group $groups { string map $map $group }
+}
+dict for {link span} $spans {
+  lassign $span bottom top
+  constrain_pins right [link_groups $link_east_pins $link] $bottom $top
+  if {$top > $middle_bottom && $bottom < $middle_top} {
+    if {$top - $middle_top > $middle_bottom - $bottom} {
+      set bottom $middle_top
+    } else {
+      set top $middle_bottom
+    }
+  }
+  constrain_pins left [link_groups $link_west_pins $link] $bottom $top
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -exclude top:* -exclude bottom:*
+
+save_stage floorplan

@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] .. common kit.tcl]
+
+# design
+set design iqf_top
+set build_dir [setting LAYOUT_BUILD build/iqf_top]
+set netlist [setting LAYOUT_NETLIST $build_dir/synth.v]
+set sdc_file [setting LAYOUT_SDC flow/sdc/iqf_top_layout.sdc]
+set partition iqf_link
+set partition_dir [setting LAYOUT_PARTITION build/iqf_link]
+set extra_lefs [list $partition_dir/$partition.lef]
+set extra_libs [list $partition_dir/$partition.lib]
+set thread_count 4
+
+# floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set utilization_target 0.52
+set placed_area_growth 1.09
+set channel 20.0
+set port_column 15.0
+set edge_margin 40.0
+set min_strip_width 100.0
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+
+# west edge beside each partition, listed north to south; %l is the link, %0 to %3 its four chains
+set link_west_pins {
+  {bb_tx%l_*}
+  {scan_in[%0] scan_in[%1] scan_in[%2] scan_in[%3] scan_out[%0] scan_out[%1] scan_out[%2] scan_out[%3]}
+  {bb_rx%l_*}
+}
+set link_east_pins {
+  {link%l_tx_*}
+  {link%l_rx_*}
+}
+# west edge at the middle of the strip
+set middle_pins {
+  reg_* clk_core clk_reg clk_test rst_core_n rst_reg_n test_mode scan_en
+  scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_out[16] scan_out[17] scan_out[18] scan_out[19]
+}
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 10.0
+set strap_pitch 150.0
+set strap_offset 30.0
+set column_strap_width 2.0
+set column_strap_inset 6.0
+set top_strap_layer TopMetal2
+set bar_layer TopMetal1
+set margin_bar_width 15.0
+set channel_bar_width 7.5
+set taps_per_edge 3
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal2
+
+# scan
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_first_chain 16
+set hand_cells {*u_cell}
+set sync_first_stage {*stage1*}
+
+# placement
+set place_density 0.6
+set place_seed 1

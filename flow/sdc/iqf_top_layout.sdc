@@ -1,0 +1,34 @@
+create_clock -name clk_core -period 8.138 [get_ports clk_core]
+create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
+
+# clk_test reaches the registers only through the shift muxes, behind which the core clock's tree serves it too
+set_case_analysis 0 [get_ports clk_test]
+
+source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] iqf_top_core_ports.sdc]
+source [file join [file dirname [info script]] iqf_top_resets.sdc]
+source [file join [file dirname [info script]] iqf_top_crossings.sdc]
+
+# scan_en and test_mode stay free here, so that placement and repair see the shift paths at the core period.
+# Both change only while every clock is stopped, so they take no budget and are timed only into the core
+# domain's registers, which keeps their trees fast.
+set_input_delay {*}$core 0.0 [get_ports {scan_en test_mode}]
+# both change only while every clock is stopped
+set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
+# both change only while every clock is stopped
+set_false_path -from [get_ports {scan_en test_mode}] -to [all_outputs]
+# both change only while every clock is stopped, so the shift muxes' selects need no timing
+set_false_path -from [get_ports {scan_en test_mode}] -through [get_pins u_test_clocks.u_*_mux.u_cell/S]
+
+# the scan flops' data pins exist once the flops are swapped
+set scan_data [get_pins -quiet */SCD]
+if {[llength $scan_data]} {
+  # scan data crosses between the register and core domains only in shift, where both run on the top group's test clock
+  set_false_path -from [get_clocks clk_reg] -through $scan_data -to [get_clocks clk_core]
+  # scan data crosses between the register and core domains only in shift, where both run on the top group's test clock
+  set_false_path -from [get_clocks clk_core] -through $scan_data -to [get_clocks clk_reg]
+}
+# the chains' ends in the register domain meet the scan ports only in shift
+set_false_path -from [get_ports scan_in*] -to [get_clocks clk_reg]
+# the chains' ends in the register domain meet the scan ports only in shift
+set_false_path -from [get_clocks clk_reg] -to [get_ports scan_out*]

@@ -1,0 +1,8 @@
+set baseband_in [get_ports {bb_tx*_tdata* bb_tx*_tdest* bb_tx*_tuser bb_tx*_tvalid bb_rx*_tready}]
+set baseband_out [get_ports {bb_tx*_tready bb_rx*_tdata* bb_rx*_tdest* bb_rx*_tuser bb_rx*_tvalid}]
+set link_in [get_ports {link*_rx_data* link*_rx_k*}]
+set link_out [get_ports {link*_tx_data* link*_tx_k*}]
+set register_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set register_out [get_ports {reg_ack reg_rdata* reg_err}]
+set scan_in [get_ports scan_in*]
+set scan_out [get_ports scan_out*]

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] iqf_top_port_groups.sdc]
+set tester [at_mean_arrival clk_test]
+
+# Each group's chains are driven and strobed at the group's own times after clk_test at the port,
+# counted here from the top group's registers. Link 2 and link 3 are driven after the next edge.
+set early_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                         scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set late_in [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay {*}$tester -min 8.5 $early_in
+set_input_delay {*}$tester -max 22.0 $early_in
+set_input_delay {*}$tester -min 24.5 $late_in
+set_input_delay {*}$tester -max 38.0 $late_in
+
+# links 0 and 1
+set out_links01 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$tester -min 18.0 $out_links01
+set_output_delay {*}$tester -max 31.5 $out_links01
+
+# top
+set out_top [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_output_delay {*}$tester -min 13.0 $out_top
+set_output_delay {*}$tester -max 26.5 $out_top
+
+# link 2
+set out_link2 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay {*}$tester -min 4.0 $out_link2
+set_output_delay {*}$tester -max 17.5 $out_link2
+
+# link 3
+set out_link3 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$tester -min 0.0 $out_link3
+set_output_delay {*}$tester -max 13.5 $out_link3
+
+# functional ports, held steady in shift, on the top group's times
+foreach group [list $baseband_in $link_in $register_in] {
+  set_input_delay {*}$tester -min 8.5 $group
+  set_input_delay {*}$tester -max 22.0 $group
+}
+foreach group [list $baseband_out $link_out $register_out] {
+  set_output_delay {*}$tester -min 13.0 $group
+  set_output_delay {*}$tester -max 26.5 $group
+}

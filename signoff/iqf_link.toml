@@ -1,0 +1,87 @@
+include = "signoff/iqf_link.limits.toml"
+design = "designs/iqf_link.json"
+
+# make passes its build folder
+[vars]
+build = "build"
+
+[files]
+synth = "$build/iqf_link/synth.v"
+def = "$build/iqf_link/final.def"
+gds = "$build/iqf_link/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/iqf_link_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/iqf_link_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/iqf_link_shift.sdc"]
+
+# ports: the top's buffers and shift gates face them, sized by the top's repair like its own port buffers
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# port budgets, derived in the specification's section on partition budgets
+[[timing.port]]
+name = ["bb_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["cfg_*", "mgmt_tx_word"]
+modes = ["func", "capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["tmr_*", "rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["stat_*", "mgmt_rx_word"]
+modes = ["func", "capture"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "capture"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [6.0, 37.0]
+output_ns = [7.0, 34.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [2.0, 16.0]
+output_ns = [2.0, 16.0]
+
+# scan chains are stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into four chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition carries test_mode in its port list, but its reset comes synchronized from the top and its clock gates take scan_en, so nothing inside reads it"
