@@ -3,13 +3,17 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 LAYPNR_VERSION := $(shell $(LAYPNR) --version 2>&1 | head -1)
 
-LAYOUT_STAGES_iqf_link := floorplan scan_swap grid global_place scan_stitch place views
+LAYOUT_STAGES_iqf_link := floorplan scan_swap grid global_place scan_stitch place
 LAYOUT_STAGES_iqf_top := floorplan scan_swap grid global_place scan_stitch place
 LAYOUT_COMMON := flow/common/kit.tcl flow/common/scan.tcl flow/sdc/common.sdc /opt/signoff/sdc.tcl
-PARTITION_VIEWS := $(BUILD)/iqf_link/iqf_link.lef $(BUILD)/iqf_link/iqf_link.lib
+VIEW_CORNERS := slow typ fast
+PARTITION_VIEWS := $(BUILD)/iqf_link/iqf_link.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/iqf_link/iqf_link_$(corner).lib)
 
+# the top is placed against the partition's slow view, and its procedures of regions and trees count in
+# every stage of it
 LAYOUT_INPUTS_iqf_link := $(SYNTH_NETLIST_iqf_link)
-LAYOUT_INPUTS_iqf_top := $(SYNTH_NETLIST_iqf_top) $(PARTITION_VIEWS)
+LAYOUT_INPUTS_iqf_top := $(SYNTH_NETLIST_iqf_top) $(BUILD)/iqf_link/iqf_link.lef $(BUILD)/iqf_link/iqf_link_slow.lib
+LAYOUT_SOURCES_iqf_top := flow/iqf_top/regions.tcl flow/iqf_top/trees.tcl
 
 layout_env = LAYOUT_BUILD=$(BUILD)/$(1) LAYOUT_NETLIST=$(SYNTH_NETLIST_$(1)) LAYOUT_SDC=$(LAYOUT_SDC_$(1)) \
   LAYOUT_PARTITION=$(BUILD)/iqf_link
@@ -25,7 +29,7 @@ LAYPNR_ALLOW_iqf_top := STA-9716
 
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(3) FORCE
-	$$(call stamp,$(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) $(wildcard flow/sdc/$(1)_*.sdc),$(LAYPNR_VERSION) $(LAYOUT_SDC_$(1)) $(LAYOUT_CHECKS_$(2)) $(LAYPNR_ALLOW_$(1)))
+	$$(call stamp,$(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(LAYOUT_SOURCES_$(1)) $(LAYOUT_COMMON) $(wildcard flow/sdc/$(1)_*.sdc),$(LAYPNR_VERSION) $(LAYOUT_SDC_$(1)) $(LAYOUT_CHECKS_$(2)) $(LAYPNR_ALLOW_$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$(call layout_env,$(1)) LAYOUT_STAGE=flow/$(1)/$(2).tcl LAYOUT_CHECKS="$(LAYOUT_CHECKS_$(2))" \
@@ -41,7 +45,6 @@ PREVIOUS_grid := scan_swap
 PREVIOUS_global_place := grid
 PREVIOUS_scan_stitch := global_place
 PREVIOUS_place := scan_stitch
-PREVIOUS_views := place
 
 define layout_level
 $(eval $(call layout_stage,$(1),floorplan,$(LAYOUT_INPUTS_$(1))))
@@ -51,7 +54,20 @@ $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v $(BUILD)/$(1)/place.timing.rpt: $(
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
-$(PARTITION_VIEWS): $(BUILD)/iqf_link/views.odb ;
+# the partition's LEF and timing views, each corner in a session of its own; the slow one writes the LEF
+define partition_view
+$(BUILD)/iqf_link/views_$(1).stamp: $(BUILD)/iqf_link/place.odb FORCE
+	$$(call stamp,$(BUILD)/iqf_link/place.odb flow/iqf_link/views.tcl flow/iqf_link/settings.tcl $(LAYOUT_COMMON) $(wildcard flow/sdc/iqf_link_*.sdc),$(LAYPNR_VERSION) $(LAYOUT_SDC_iqf_link) $(1))
+
+$(BUILD)/iqf_link/iqf_link_$(1).lib: $(BUILD)/iqf_link/views_$(1).stamp
+	$(call layout_env,iqf_link) LAYOUT_STAGE=flow/iqf_link/views.tcl LAYOUT_CORNER=$(1) LAYOUT_CHECKS= \
+	  $(LAYPNR) --no-guess -exit tools/layout_stage.tcl > $(BUILD)/iqf_link/views_$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/iqf_link/views_$(1).log; exit 1; }
+	tail -1 $(BUILD)/iqf_link/views_$(1).log | grep -q 'The run ends: pass' || { tail -30 $(BUILD)/iqf_link/views_$(1).log; exit 1; }
+	touch $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_view,$(corner))))
+$(BUILD)/iqf_link/iqf_link.lef: $(BUILD)/iqf_link/iqf_link_slow.lib ;
 
 .PHONY: place place-iqf_link place-iqf_top pictures check check-iqf_link check-iqf_top check-negative
 place-iqf_link: $(BUILD)/iqf_link/place.def $(PARTITION_VIEWS)
@@ -92,7 +108,8 @@ check: check-iqf_link check-iqf_top
 
 # each fault must fail the check with its own message
 FAULTS_iqf_link := flipped_sram:u_tx_bank0.*pins.facing.north moved_pin:pins.off.their.side broken_chain:^FAIL:.chain
-FAULTS_iqf_top := stray_link_port:ports.off.their.edge
+FAULTS_iqf_top := stray_link_port:ports.off.their.edge stray_table:off.their.partition.s.span \
+  stray_timer:from.the.middle
 
 check-negative-%: $(BUILD)/%/place.def scripts/check_floorplan.tcl tests/cases/floorplan_faults.py
 	@mkdir -p $(BUILD)/faults
