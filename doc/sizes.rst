@@ -8,7 +8,7 @@ adds (1.06 in the partition and 1.09 in the top, taken from the placed
 results). The area where cells can go is that estimate over the utilization
 target. Heights are whole rows (3.78 um) and widths whole sites (0.48 um). The
 figures below are those of the RTL at ``NUM_CARRIERS = 8``, synthesized to
-20,229 cells in the partition and 19,622 in the top.
+20,408 cells in the partition and 19,622 in the top.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -32,13 +32,13 @@ figures below are those of the RTL at ``NUM_CARRIERS = 8``, synthesized to
      - 147.42 um
      - 136.97 + 10 um, rounded up to 39 rows
    * - placed area
-     - 543,307 um2
-     - (427,132 + 85,422 um2 of scan growth) x 1.06
+     - 553,860 um2
+     - (434,982 + 87,527 um2 of scan growth) x 1.06
    * - band height
-     - 786.24 um
-     - placed area / 0.48 / width, rounded up to 208 rows
+     - 801.36 um
+     - placed area / 0.48 / width, rounded up to 212 rows
    * - outline
-     - 1,446.24 x 1,081.08 um
+     - 1,446.24 x 1,096.20 um
      - band and two SRAM rows
 
 The TX banks stand at the north edge in orientation R0, so that their pins face
@@ -58,13 +58,13 @@ so no cell is placed in a halo or between the banks.
      - 41.58 um
      - 11 rows, for two TopMetal1 bars of 15 um each
    * - core height
-     - 4,384.80 um
+     - 4,445.28 um
      - four partitions and three channels
    * - placed area of the strip
      - 530,456 um2
      - (406,489 + 80,167 um2 of scan growth) x 1.09
    * - strip width
-     - 232.80 um
+     - 229.92 um
      - placed area / 0.52 / core height, rounded up to sites
    * - strip to partitions
      - 20.16 um
@@ -73,18 +73,34 @@ so no cell is placed in a halo or between the banks.
      - 15.36 um
      - 15 um rounded up to sites
    * - outline
-     - 1,714.56 x 4,467.96 um
+     - 1,711.68 x 4,528.44 um
      - strip, channel, partition and column; core and margins
 
 Rows are cut to the strip and the port column, whose rows start two sites clear
 of the partitions, and a placement blockage covers the partitions and the
 channels, so the column holds only the link ports' cells.
 
+The strip is divided into placement regions. Each link's region spans its
+partition and half of each channel beside it, and holds the link's baseband
+slices, carrier tables, event counters, round-trip delay counter and shift
+gates. The middle region, centred on the die, holds the register port, the
+frame timer, the clock entry and the rule check, which the four links share.
+It is sized so that its cells fill half of it, 418 um of the strip's height.
+The gates of each link's ports have a region in the column beside their
+partition, and each link port stands on the east edge level with the partition
+pin that it serves. Cells that synthesis named only by number join the region
+of the cells they are wired to, and buffers that placement adds join the region
+where they stand. The links' regions then fill to 45% (links 0 and 3) and 56%
+(links 1 and 2), and the middle to 55%.
+
 The floorplan check (``scripts/check_floorplan.tcl``, run by ``make check``)
 holds each placed layout within 3 points of its utilization target and checks
 the SRAM halos, the macro orientations, the pin sides, the routing layers
-against the locked limits, the power taps and straps, and the scan chains. The
-placed results are below.
+against the locked limits, the power taps and straps, and the scan chains. At
+the top it also checks that each link's tables, slices and shift gates lie
+within its partition's span and half a channel, and that the register port,
+timer and clock entry lie within 300 um of the middle. The placed results are
+below.
 
 .. list-table:: Placed utilization
    :header-rows: 1
@@ -94,15 +110,15 @@ placed results are below.
      - Area where cells can go
      - Utilization
    * - partition
-     - 538,037 um2
-     - 1,137,092 um2
+     - 548,655 um2
+     - 1,158,959 um2
      - 47.3%
    * - top strip
-     - 527,490 um2
-     - 1,020,781 um2
-     - 51.7%
+     - 517,171 um2
+     - 1,022,059 um2
+     - 50.6%
 
-The port column holds a further 11,962 um2 of the top's cells.
+The port column holds a further 7,011 um2 of the top's cells.
 
 The partition's grid has Metal1 rails of 0.44 um, TopMetal1 straps of 10 um
 over the full height (VSS centred 30 um from the west edge, VDD 75 um further,
@@ -125,4 +141,5 @@ overlap of straps and bars of one net.
 .. figure:: img/iqf_top_placed.png
 
    Placed top, link 0 at the north, Metal2 to Metal5 hidden. The strip's
-   Metal1 shows where its cells stand.
+   Metal1 shows where its cells stand, and the outlines in it are the
+   placement regions of the links and of the middle.

@@ -10,6 +10,7 @@ set max_top_strap_width 30.0
 set wide_strap 5.0
 set wide_spacing 5.0
 set side_by_side 50.0
+set middle_reach 300.0
 set buffer_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
 
 set failures 0
@@ -307,6 +308,53 @@ if {$level eq "iqf_top"} {
       }
     }
     set previous $inst
+  }
+
+  # each link's carrier tables, baseband slices and shift gates within its own partition's span and half
+  # a channel on either side
+  set half_channel [expr {$channel * [$block getDbUnitsPerMicron] / 2}]
+  set owned 0
+  set strays {}
+  foreach inst [std_cells] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(?:u_carrier_config\.g_link\[|g_link\[|u_bb_(?:tx|rx)_slice)([0-3])} $name -> link]} continue
+    incr owned
+    lassign [dict get $spans $link] bottom top
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $bottom - $half_channel || $y > $top + $half_channel} {
+      lappend strays [format "%s at y %.0f" $name [um $y]]
+    }
+  }
+  if {!$owned} {
+    fail "no cell of a link's tables, slices or shift gates found"
+  } elseif {[llength $strays]} {
+    fail "[llength $strays] of $owned cells of the links' tables, slices and shift gates lie off their partition's span: [lrange $strays 0 2]"
+  } else {
+    pass "$owned cells of the links' tables, slices and shift gates beside their own partitions"
+  }
+
+  # register port, timer and clock entry at the middle of the strip
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set central 0
+  set far {}
+  foreach inst [std_cells] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(u_reg_port|u_frame_timer|u_test_clocks|u_core_reset_sync|u_reg_reset_sync)\.} $name] ||
+        [regexp {^u_reg_port\.(count|g_link)} $name]} continue
+    incr central
+    set box [$inst getBBox]
+    set away [um [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}]]
+    if {$away > $middle_reach} {
+      lappend far [format "%s %.0f um" $name $away]
+    }
+  }
+  if {!$central} {
+    fail "no cell of the register port, timer or clock entry found"
+  } elseif {[llength $far]} {
+    fail "[llength $far] of $central cells of the register port, timer and clock entry lie over $middle_reach um from the middle: [lrange $far 0 2]"
+  } else {
+    pass "$central cells of the register port, timer and clock entry within $middle_reach um of the middle"
   }
 
   # no cell over the partitions or in the channels

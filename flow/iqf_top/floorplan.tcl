@@ -86,7 +86,6 @@ proc link_groups {groups link} {
 }
 dict for {link span} $spans {
   lassign $span bottom top
-  constrain_pins right [link_groups $link_east_pins $link] $bottom $top
   if {$top > $middle_bottom && $bottom < $middle_top} {
     if {$top - $middle_top > $middle_bottom - $bottom} {
       set bottom $middle_top
@@ -96,6 +95,23 @@ dict for {link span} $spans {
   }
   constrain_pins left [link_groups $link_west_pins $link] $bottom $top
 }
+
+# each link port on the east edge straight across the column from the partition's own pin, so that its
+# shift gate and port buffer sit on one short wire
+foreach cell $links {
+  set inst [$block findInst [get_full_name $cell]]
+  regexp {link([0-3])} [$inst getName] -> link
+  set y [lindex [$inst getLocation] 1]
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {![string match link_* $name]} continue
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_y [expr {($y + ([$shape yMin] + [$shape yMax]) / 2) / 1e3}]
+    place_pin -pin_name link${link}_[string range $name 5 end] -layer [[$shape getTechLayer] getName] \
+      -location [list $die_width $pin_y] -force_to_die_boundary
+  }
+}
+
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -exclude top:* -exclude bottom:*
 

@@ -8,7 +8,7 @@ set sdc_file [setting LAYOUT_SDC flow/sdc/iqf_top_layout.sdc]
 set partition iqf_link
 set partition_dir [setting LAYOUT_PARTITION build/iqf_link]
 set extra_lefs [list $partition_dir/$partition.lef]
-set extra_libs [list $partition_dir/$partition.lib]
+set extra_libs [list $partition_dir/${partition}_slow.lib]
 set thread_count 4
 
 # floorplan
@@ -29,10 +29,6 @@ set link_west_pins {
   {bb_tx%l_*}
   {scan_in[%0] scan_in[%1] scan_in[%2] scan_in[%3] scan_out[%0] scan_out[%1] scan_out[%2] scan_out[%3]}
   {bb_rx%l_*}
-}
-set link_east_pins {
-  {link%l_tx_*}
-  {link%l_rx_*}
 }
 # west edge at the middle of the strip
 set middle_pins {
@@ -67,6 +63,12 @@ set scan_first_chain 16
 set hand_cells {*u_cell}
 set sync_first_stage {*stage1*}
 
-# placement
-set place_density 0.6
+# placement; the regions of links 1 and 2 and of the middle fill to 56% after repair, more than the strip
+set place_density 0.65
 set place_seed 1
+set middle_density 0.5
+
+# trees of the core reset, found at a partition's pin, and of scan_en
+set reset_pin u_link0/rst_n
+set tree_cell sg13g2_buf_16
+set tree_band 150.0

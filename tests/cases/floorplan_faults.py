@@ -19,7 +19,7 @@ def flip_sram(text):
 
 def move_pin(text, name):
     # a west pin moved to the east edge at the same height
-    pattern = re.compile(r"(- " + re.escape(name) + r" \+ NET .*?\+ PLACED \( )(-?\d+)( -?\d+ \) )\w+ ;", re.S)
+    pattern = re.compile(r"(- " + re.escape(name) + r" \+ NET [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) )\w+ ;")
     match = pattern.search(text)
     if not match:
         return text, 0
@@ -30,7 +30,13 @@ def move_pin(text, name):
 
 def lower_pin(text, name, height):
     # a link port moved below its own partition
-    pattern = re.compile(r"(- " + re.escape(name) + r" \+ NET .*?\+ PLACED \( -?\d+ )(-?\d+)( \) \w+ ;)", re.S)
+    pattern = re.compile(r"(- " + re.escape(name) + r" \+ NET [^;]*?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)( \) \w+ ;)")
+    return pattern.subn(lambda m: m.group(1) + str(height) + m.group(3), text, count=1)
+
+
+def move_cell(text, prefix, height):
+    # the first placed cell whose name starts with the prefix moved to another height in the strip
+    pattern = re.compile(r"^(\s*- " + re.escape(prefix) + r"\S* \S+ \+ PLACED \( -?\d+ )(-?\d+)( \) \w+ ;)$", re.M)
     return pattern.subn(lambda m: m.group(1) + str(height) + m.group(3), text, count=1)
 
 
@@ -51,6 +57,10 @@ def main():
         text, count = break_chain(text)
     elif fault == "stray_link_port":
         text, count = lower_pin(text, "link0_tx_data[0]", 100000)
+    elif fault == "stray_table":
+        text, count = move_cell(text, "u_carrier_config.g_link\\[0\\]", 100000)
+    elif fault == "stray_timer":
+        text, count = move_cell(text, "u_frame_timer.", 4400000)
     else:
         sys.exit(f"floorplan_faults: no fault named {fault}")
     if count != 1:
