@@ -327,7 +327,8 @@ above ``NUM_CARRIERS``, and writes to read-only registers are refused with
      - ``[7:0]`` X, ``[15:8]`` HFN, ``[27:16]`` BFN, ``[29:28]`` CYC. A read
        gives the frame being started at the time of the read. A write loads the
        timer at the next basic-frame boundary, so that the next strobe carries
-       the written numbers. HFN above 149 or CYC above 2 is refused.
+       the written numbers. HFN above 149 or CYC above 2 is refused. TIMER
+       reads zero until the first strobe after reset.
    * - ``0x002``
      - CARRIERS
      - R
@@ -395,7 +396,9 @@ word 0 of the received hyperframe with the same BFN and HFN is at
 where ``H = BFN x 150 + HFN``. The counter has 20 bits, so delays up to
 1,048,575 cycles (8.5 ms, about 850 km of fiber) are measured without aliasing.
 RTD is updated at each received hyperframe in sync, and its valid bit is set at
-the first.
+the first. Only the hyperframe difference modulo 128 enters the product, which
+is all that 20 bits can hold. A TIMER load breaks the measurement of the
+hyperframes in flight at that moment, and the valid bit stays set.
 
 Requests that meet
 ------------------

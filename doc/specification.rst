@@ -229,6 +229,21 @@ hyperframe sync when transmit switches switches its receive table in the same
 cycle, so a commit finishes on a link that receives nothing. The pending bit
 clears once both directions have switched.
 
+The scheduler switches ``L + 7`` cycles before the strobe of the ``n = 0``
+frame, where ``L`` is its lead (see below), and ``stat_tx_switched`` pulses
+``L + 1`` cycles before that strobe. A commit that arrives later waits for the
+next cycle. The scheduler takes the number of frame ``n`` from the strobe of
+frame ``n - 1``, so a TIMER load that lands on the strobe of the ``n = 0`` frame
+itself is not seen in time. Receive keeps its residues and ``tuser`` state
+across a switch, so a carrier whose entry changed may send its last sample
+under the old entry and its first under the new one in one beat.
+``stat_rx_switched`` pulses when the unpacker reaches the switch slot. On a
+switch while out of sync the receive table is copied in the transmit switch
+cycle, and the unpacker then waits for the next ``n = 0``.
+
+A COMMIT write with bit 0 clear does nothing. A register reset during the rule
+check abandons the commit.
+
 While a commit is pending, writes to that link's tables and to its commit bit
 are refused with ``reg_err``, so the partition copies a table that cannot
 change under it.
@@ -254,7 +269,11 @@ first pair. A beat for a full ring waits, holding the port, until the scheduler
 frees room. This bounds the wait to one basic frame of an active carrier.
 
 A sample slot is freed one cycle after its read, so a write never meets a read
-of the same address.
+of the same address. When a ``tuser`` restart or a table switch clears a ring
+whose reads are in flight, that container still sends what was read, its
+consumption is void, and the carrier's ``tready`` stays low for up to 3 cycles.
+A beat accepted in the cycle of a switch that clears its ring is dropped with
+the ring.
 
 Scheduler
 ~~~~~~~~~
@@ -280,7 +299,11 @@ Every ``DOUT`` bit of the TX banks is registered next to its pin with no logic
 between. The packer cuts each pair to 2W bits, rotates it to its bit position
 and merges it into the current payload word. A word is pushed into the word
 FIFO when it is complete, tagged with its word index and the low bit of its
-basic-frame number. Words that hold no container are never assembled.
+basic-frame number. Words that hold no container are never assembled. A word
+that a container covers is pushed even when all its slots there are absent.
+The banks are read only for present samples. The frame bit is a toggle that
+flips at every strobe, in the scheduler and in the control-word unit alike, so
+the tags stay consistent across a TIMER load.
 
 Word FIFO and lead
 ~~~~~~~~~~~~~~~~~~
@@ -305,7 +328,7 @@ The basic-frame strobe ``tmr_bf_strobe`` marks the first cycle of basic frame
 ``(tmr_cyc, tmr_bfn, tmr_hfn, tmr_x)``. Word 0 of that frame is at
 ``link_tx_data`` exactly ``L_TX = 6`` cycles after the strobe is at the timer's
 output register, in every frame. ``link_tx_data`` and ``link_tx_k`` come from
-registers.
+registers and are zero until the first strobe.
 
 Receive path
 ------------
@@ -335,6 +358,11 @@ Sync state machine
 Word 0 is good when its sync byte and ``k`` match its X as in the frame format,
 and X is one more (mod 256) than the previous frame's. A bad frame in SYNC is
 not stored. ``stat_rx_sync`` is high in SYNC.
+
+The frame found in HUNT counts as the first of the 256 good frames, so SYNC
+starts at frame 0 of the next hyperframe, which is the first frame stored. The
+expected X advances in every frame, a bad one included. After a bad frame in
+VERIFY, or the fourth in SYNC, hunting restarts at the next word.
 
 In SYNC, word 0 of basic frame 0 of each hyperframe pulses ``stat_rx_hf`` with
 its ``stat_rx_hfn`` and ``stat_rx_bfn``, exactly ``L_HF = 3`` cycles after the
@@ -369,7 +397,10 @@ design point the RX port runs at 100%. A beat waits while ``tready`` is low.
 When the next slot's ``n`` is not one more than the previous slot's (after a
 drop, a loss of sync or at start), the unpacker clears every residue and sends
 nothing until the next slot with ``n = 0``, where the accumulators are exact
-again. The first beat of each carrier after that has ``tuser`` set.
+again. The first beat of each carrier after that has ``tuser`` set. Reset
+counts as a discontinuity, and a slot with ``n = 0`` right after one restarts
+the unpacker at once. In an unbroken stream residues carry across ``n = 0``,
+since a carrier can have an odd number of samples in a cycle (GSM has 8,125).
 
 Clocks, resets and modes
 ------------------------
@@ -431,6 +462,9 @@ directions and the handshake's return to idle (about 5 ``clk_reg`` cycles). No
 port accepts a transfer while the logic behind it is in reset: ``tready`` and
 ``tvalid`` are low, and ``reg_ack`` stays low while ``rst_reg_n`` is asserted.
 
+The register side sees the release of the core reset about 3 ``clk_reg``
+cycles late, so a request in that window is still answered with ``reg_err``.
+
 Register handshake
 ~~~~~~~~~~~~~~~~~~
 
@@ -465,7 +499,7 @@ Modes
      - 1
      - ``clk_test`` through the stagger delay line to five groups
 
-In ``test_mode`` the reset synchronizers are bypassed, so the resets come from
+In ``test_mode`` both reset synchronizers are bypassed, so the resets come from
 the ports.
 
 Test
