@@ -8,58 +8,118 @@ the latency of the partition's timing view, so that mean equals the mean at
 the top's registers, and a budget is the top's share of the cycle measured from
 the same edge.
 
-The shares come from the floorplan and from the slow-corner Liberty of the
-kit. A flop of the top (``sg13g2_dfrbpq_1``) gives its output 0.24 ns after its
-clock. The shift gate (``sg13g2_nor2b_1``) takes 0.3 ns into a short wire and
-0.6 ns into 50 fF, about 300 um of wire. A buffered wire takes about 0.25 ns
-for each 300 um.
+Every port of the partition has a buffer of its own (``sg13g2_buf_4``) at the
+band's edge beside its pin. The top's shift gate in front of an input therefore
+sees 3.5 fF, and the partition's wires from its pins to its logic stay inside
+its own timing.
+
+The top's shares are estimated on the placed floorplan at the slow corner. A
+flop of the top gives its output 0.4 ns after its clock, or 0.9 ns where the
+register also drives the read mux at the middle. The shift gate
+(``sg13g2_nor2b_1``) takes 0.3 ns beside its pin. The top's placement may stand
+it by its source instead, and it then drives the wire to the pin itself, about
+1.2 ns for 0.5 mm (0.1 pF). Repair buffers longer nets for slew rather than
+speed, because the top meets timing against the partition's view with slack to
+spare. Such a net takes about 0.85 ns per mm with its buffers, and the chain of
+small buffers that repair leaves on the core reset takes 1.6 ns per mm. An
+output's share also counts the setup of the top's flop (0.35 ns, 0.55 ns behind
+the round-trip delay's arithmetic) and the clock uncertainty of 0.25 ns.
+
+The register port, the frame timer and the reset synchronizer lie at the middle
+of the strip. The west pins of link 0 and link 3 lie 1.7 mm north and south of
+it and 0.25 mm east of the strip. A timer net serves all four partitions and
+branches near the centroid of its loads, so its branch to link 0 or link 3 can
+run 3.8 mm. The reset tree's branch to a partition pin can pass the region's
+own loads first, up to 2.5 mm. A link's slices lie within 0.7 mm of the pins
+they serve, its management registers within 1.0 mm, and its carrier tables,
+which fill the region beside the partition, within 1.2 mm.
+
+Each budget but that of the ready path below leaves at least 0.5 ns over its
+estimate, rounded up to the half nanosecond. Where the partition's paths from
+the pins have room, it is rounded up further, because the top is placed against
+the partition's view and not against these budgets, and its arrivals at the
+pins move by some tenths of a nanosecond from one placement to the next.
 
 .. list-table:: Functional budgets (``func`` and ``capture``, ``clk_core``)
    :header-rows: 1
 
    * - Ports
-     - Source or destination in the top
      - Path in the top
+     - Estimate (ns)
      - Input (ns)
      - Output (ns)
-   * - ``bb_tx_*``, ``bb_rx_*``
-     - baseband slice beside the partition
-     - flop, shift gate, up to 300 um
-     - 0 to 2.0
-     - 0 to 2.0
-   * - ``cfg_*``, ``mgmt_tx_word``
-     - carrier tables and registers beside the partition
-     - flop, shift gate, up to 300 um
-     - 0 to 2.0
-     -
-   * - ``stat_*``, ``mgmt_rx_word``
-     - counters and registers beside the partition
-     - shift gate, up to 300 um, setup
-     -
-     - 0 to 2.0
-   * - ``tmr_*``, ``rst_n``
-     - frame timer and reset synchronizer at the middle of the strip
-     - flop, shift gate, up to 1,900 um
+   * - ``bb_tx_tdata``, ``bb_tx_tuser``, ``bb_rx_tready``
+     - slice flop, shift gate across 0.5 mm, 0.2 mm more
+     - 1.8
      - 0 to 3.0
      -
-   * - ``link_rx_*``, ``link_tx_*``
-     - top ports at the east edge
+   * - ``bb_tx_tdest``, ``bb_tx_tvalid``
+     - slice flop, shift gate across 0.5 mm, 0.2 mm more
+     - 1.8
+     - 0 to 2.0
+     -
+   * - ``bb_rx_tdata``, ``bb_rx_tdest``, ``bb_rx_tuser``, ``bb_rx_tvalid``
+     - shift gate across 0.5 mm, 0.2 mm more, slice mux (0.4 ns), setup,
+       uncertainty
+     - 2.4
+     -
+     - 0 to 3.0
+   * - ``bb_tx_tready``
+     - shift gate across 0.5 mm, 0.2 mm more, skid logic (1.0 ns), setup,
+       uncertainty
+     - 3.0
+     -
+     - 0 to 3.5
+   * - ``cfg_*``
+     - table flop, shift gate across 0.5 mm, 0.7 mm more
+     - 2.2
+     - 0 to 3.0
+     -
+   * - ``mgmt_tx_word``
+     - management register (0.9 ns), shift gate across 0.5 mm, 0.5 mm more
+     - 2.5
+     - 0 to 3.5
+     -
+   * - ``tmr_*``
+     - timer flop, 3.8 mm, shift gate beside the pin
+     - 3.9
+     - 0 to 5.0
+     -
+   * - ``rst_n``
+     - synchronizer and test mux (0.5 ns), 2.5 mm of the reset tree
+     - 4.5
+     - 0 to 5.0
+     -
+   * - ``stat_*``, ``mgmt_rx_word``
+     - shift gate across 0.5 mm, 1.5 mm more, read mux (0.6 ns), setup,
+       uncertainty (3.7 ns), or shift gate into the arithmetic's fan-out
+       (0.8 ns), round-trip delay arithmetic (2.7 ns), setup, uncertainty
+       (4.3 ns)
+     - 4.3
+     -
+     - 0 to 5.0
+   * - ``link_rx_*``
      - top budget of 4.1 ns, port buffer, shift gate, 15 um
-     - 0 to 4.6
-     - 0 to 4.6
+     - 4.4
+     - 0 to 5.0
+     -
+   * - ``link_tx_*``
+     - shift gate, port buffer, 15 um, top budget of 4.1 ns, uncertainty
+     - 4.7
+     -
+     - 0 to 5.5
    * - ``scan_in``, ``scan_out``
-     - top ports at the west edge
      - held by the tester outside shift
+     -
      - 0 to 6.0
      - 0 to 6.0
 
-The top's paths to the baseband and control ports take about 1.1 ns, so 2.0 ns
-leaves 0.9 ns for detours around the partition's corner. The timer and the
-reset synchronizer serve all four partitions from the middle of the strip, and
-link 0 and link 3 lie up to 1,900 um away, which takes about 2.2 ns. The link
-ports add 0.5 ns to the top's own budget of 4.1 ns. The minimum of every
-budget is 0, because the partition must hold its inputs without credit for the
-top's wires.
+``bb_tx_tdest`` and ``bb_tx_tvalid`` reach ``bb_tx_tready`` through the
+partition's logic alone, so the two budgets and that logic share one period.
+The inputs keep 2.0 ns and the output, which passes the slice's skid logic,
+takes 3.5 ns, which leaves the partition 2.4 ns for about 2.0 ns of logic and
+port buffers. The minimum of every budget is 0, because the partition must hold
+its inputs without credit for the top's wires.
 
 In ``shift`` the partition's clock is ``clk_test`` after the stagger of its
 group, so its registers capture ``L`` after the edge at the top's port. For a
@@ -168,5 +228,7 @@ The functional ports are held steady in shift and take the top group's
 windows.
 
 In ``func`` and ``capture`` the scan ports are held by the tester. They are
-timed like the link ports (0 to 4.1 ns against ``clk_core``), so that no path
-is left unconstrained.
+timed like the link ports (0 to 4.1 ns), so that no path is left
+unconstrained, each against the clock of its chain's flops. The top's last
+chain (``scan_in[19]`` to ``scan_out[19]``) holds the register port's flops and
+is timed against ``clk_reg``, the other chains against ``clk_core``.

@@ -9,3 +9,7 @@ iqf_link,views,2026-12-25,67f0e0b+,views,0.00,0.00,-0.65,0.0997,n/a,548655,one v
 iqf_top,trees_synth_root,2026-12-25,67f0e0b+,place,0.00,0.00,0.20,0.0968,n/a,522808,reset and scan_en trees by region and band; synthesized root buffer kept; worst setup +1.09
 iqf_top,trees_root_buffer,2026-12-25,67f0e0b+,place,0.00,0.00,0.20,0.0978,n/a,527039,extra buffer beside the tree's driver; rst_n of link 0 at 2.75 ns; not kept
 iqf_top,trees,2026-12-25,67f0e0b+,place,0.00,0.00,0.20,0.0978,n/a,524182,trees start at the reset's test mux; link ports level with the partition pins; worst setup +1.31
+iqf_link,port_buffers,2026-12-25,9709af8+,place,0.00,0.00,-0.65,0.0986,n/a,566619,sg13g2_buf_4 on 1283 ports set back beside their pins after the timed placement; largest port net 0.016 pF; old budgets; worst setup +0.92
+iqf_top,port_buffers,2026-12-25,9709af8+,place,0.00,0.00,0.19,0.0960,n/a,522355,against the buffered partition with the old budgets: link_rx 4.31 ns; tmr 3.64; rst_n 3.14; mgmt_tx_word 2.50 and stat 4.40 still over; not kept
+iqf_link,budgets,2026-12-25,9709af8+,place,0.00,0.00,-0.66,0.0995,n/a,566141,budgets from the placed floorplan; worst setup +0.73 in func and capture and +1.69 in shift; port paths 0.73 and more; port buffers within 30 um of their pins
+iqf_top,budgets,2026-12-25,9709af8+,place,0.00,0.00,0.20,0.0970,n/a,520348,func +1.18; capture +1.18; shift +0.58 (hold +0.20 +0.20 +0.48); every partition pin within its budget by 0.63 ns or more; register chain's scan ports on clk_reg

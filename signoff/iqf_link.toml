@@ -30,31 +30,46 @@ load_ff = 10.0
 
 # port budgets, derived in the specification's section on partition budgets
 [[timing.port]]
-name = ["bb_*"]
+name = ["bb_tx_tdest", "bb_tx_tvalid"]
 modes = ["func", "capture"]
 input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["bb_tx_tready"]
+modes = ["func", "capture"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["bb_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["link_*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 4.6]
-output_ns = [0.0, 4.6]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.5]
 
 [[timing.port]]
-name = ["cfg_*", "mgmt_tx_word"]
-modes = ["func", "capture"]
-input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["tmr_*", "rst_n"]
+name = ["cfg_*"]
 modes = ["func", "capture"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
+name = ["mgmt_tx_word"]
+modes = ["func", "capture"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["tmr_*", "rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
 name = ["stat_*", "mgmt_rx_word"]
 modes = ["func", "capture"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]

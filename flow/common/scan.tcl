@@ -99,8 +99,10 @@ proc order_scan_flops {flops chains lane_width} {
   return $result
 }
 
-# chains never mix clock domains: each domain gets chains in proportion to its flops, at least one
-proc domain_chains {flops chains} {
+# Chains never mix clock domains. Where chain_clocks names the clock of each chain in turn, a domain's
+# flops fill the chains named for it, so that the constraints can time those chains' ports on that clock;
+# otherwise each domain gets chains in proportion to its flops, at least one.
+proc domain_chains {flops chains {chain_clocks {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set unclocked {}
@@ -133,6 +135,27 @@ proc domain_chains {flops chains} {
   if {[llength $domains] > $chains} {
     error "scan: [llength $domains] clock domains for $chains chains"
   }
+  set lane_width [expr {4 * 3.78 * $dbu}]
+
+  # chains by the clocks named for them
+  if {[llength $chain_clocks]} {
+    if {[llength $chain_clocks] != $chains} {
+      error "scan: [llength $chain_clocks] chain clocks for $chains chains"
+    }
+    set order [lrepeat $chains {}]
+    foreach domain $domains {
+      lassign $domain clock members
+      set positions [lsearch -all -exact $chain_clocks $clock]
+      if {![llength $positions]} {
+        error "scan: [llength $members] flops on $clock, which no chain is named for"
+      }
+      puts "scan: [llength $members] flops on $clock in chains [join $positions {, }]"
+      foreach position $positions part [order_scan_flops $members [llength $positions] $lane_width] {
+        lset order $position $part
+      }
+    }
+    return $order
+  }
 
   set counts [lmap domain $domains {
     expr {max(1, round($chains * [llength [lindex $domain 1]] / double([llength $flops])))}
@@ -146,7 +169,7 @@ proc domain_chains {flops chains} {
   set order {}
   foreach domain $domains count $counts {
     puts "scan: [llength [lindex $domain 1]] flops on [lindex $domain 0] in $count chains"
-    lappend order {*}[order_scan_flops [lindex $domain 1] $count [expr {4 * 3.78 * $dbu}]]
+    lappend order {*}[order_scan_flops [lindex $domain 1] $count $lane_width]
   }
   return $order
 }

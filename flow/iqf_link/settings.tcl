@@ -62,4 +62,5 @@ set hand_cells {*u_cell}
 
 # placement
 set place_density 0.55
+set port_buffer_cell sg13g2_buf_4
 set place_seed 1

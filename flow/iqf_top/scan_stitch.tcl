@@ -8,7 +8,7 @@ set flops [lmap inst [[ord::get_db_block] getInsts] {
   if {![is_scan_flop $inst]} continue
   set inst
 }]
-stitch_scan_chains [domain_chains $flops $scan_chains] $scan_first_chain $scan_in_port $scan_out_port \
+stitch_scan_chains [domain_chains $flops $scan_chains $scan_chain_clocks] $scan_first_chain $scan_in_port $scan_out_port \
   $sync_first_stage $build_dir/scan_chains.txt
 
 save_stage scan_stitch

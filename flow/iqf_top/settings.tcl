@@ -60,6 +60,8 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_first_chain 16
+# the register port's flops take the last chain, whose ports the functional constraints time on clk_reg
+set scan_chain_clocks {clk_core clk_core clk_core clk_reg}
 set hand_cells {*u_cell}
 set sync_first_stage {*stage1*}
 

@@ -19,16 +19,3 @@ set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
 set_false_path -from [get_ports {scan_en test_mode}] -to [all_outputs]
 # both change only while every clock is stopped, so the shift muxes' selects need no timing
 set_false_path -from [get_ports {scan_en test_mode}] -through [get_pins u_test_clocks.u_*_mux.u_cell/S]
-
-# the scan flops' data pins exist once the flops are swapped
-set scan_data [get_pins -quiet */SCD]
-if {[llength $scan_data]} {
-  # scan data crosses between the register and core domains only in shift, where both run on the top group's test clock
-  set_false_path -from [get_clocks clk_reg] -through $scan_data -to [get_clocks clk_core]
-  # scan data crosses between the register and core domains only in shift, where both run on the top group's test clock
-  set_false_path -from [get_clocks clk_core] -through $scan_data -to [get_clocks clk_reg]
-}
-# the chains' ends in the register domain meet the scan ports only in shift
-set_false_path -from [get_ports scan_in*] -to [get_clocks clk_reg]
-# the chains' ends in the register domain meet the scan ports only in shift
-set_false_path -from [get_clocks clk_reg] -to [get_ports scan_out*]
