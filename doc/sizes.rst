@@ -8,7 +8,7 @@ adds (1.06 in the partition and 1.09 in the top, taken from the placed
 results). The area where cells can go is that estimate over the utilization
 target. Heights are whole rows (3.78 um) and widths whole sites (0.48 um). The
 figures below are those of the RTL at ``NUM_CARRIERS = 8``, synthesized to
-20,408 cells in the partition and 19,622 in the top.
+20,367 cells in the partition and 19,622 in the top.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -32,13 +32,13 @@ figures below are those of the RTL at ``NUM_CARRIERS = 8``, synthesized to
      - 147.42 um
      - 136.97 + 10 um, rounded up to 39 rows
    * - placed area
-     - 553,860 um2
-     - (434,982 + 87,527 um2 of scan growth) x 1.06
+     - 552,711 um2
+     - (433,899 + 87,527 um2 of scan growth) x 1.06
    * - band height
-     - 801.36 um
-     - placed area / 0.48 / width, rounded up to 212 rows
+     - 797.58 um
+     - placed area / 0.48 / width, rounded up to 211 rows
    * - outline
-     - 1,446.24 x 1,096.20 um
+     - 1,446.24 x 1,092.42 um
      - band and two SRAM rows
 
 The TX banks stand at the north edge in orientation R0, so that their pins face
@@ -58,13 +58,13 @@ so no cell is placed in a halo or between the banks.
      - 41.58 um
      - 11 rows, for two TopMetal1 bars of 15 um each
    * - core height
-     - 4,445.28 um
+     - 4,430.16 um
      - four partitions and three channels
    * - placed area of the strip
      - 530,456 um2
      - (406,489 + 80,167 um2 of scan growth) x 1.09
    * - strip width
-     - 229.92 um
+     - 230.40 um
      - placed area / 0.52 / core height, rounded up to sites
    * - strip to partitions
      - 20.16 um
@@ -73,7 +73,7 @@ so no cell is placed in a halo or between the banks.
      - 15.36 um
      - 15 um rounded up to sites
    * - outline
-     - 1,711.68 x 4,528.44 um
+     - 1,712.16 x 4,513.32 um
      - strip, channel, partition and column; core and margins
 
 Rows are cut to the strip and the port column, whose rows start two sites clear
@@ -110,15 +110,15 @@ below.
      - Area where cells can go
      - Utilization
    * - partition
-     - 548,655 um2
-     - 1,158,959 um2
-     - 47.3%
+     - 566,142 um2
+     - 1,153,492 um2
+     - 49.1%
    * - top strip
-     - 517,171 um2
-     - 1,022,059 um2
-     - 50.6%
+     - 514,421 um2
+     - 1,020,709 um2
+     - 50.4%
 
-The port column holds a further 7,011 um2 of the top's cells.
+The port column holds a further 5,928 um2 of the top's cells.
 
 The partition's grid has Metal1 rails of 0.44 um, TopMetal1 straps of 10 um
 over the full height (VSS centred 30 um from the west edge, VDD 75 um further,
