@@ -125,3 +125,5 @@ check-negative-%: $(BUILD)/%/place.def scripts/check_floorplan.tcl tests/cases/f
 	done
 
 check-negative: check-negative-iqf_link check-negative-iqf_top
+
+include tools/backend.mk

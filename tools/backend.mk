@@ -1,0 +1,74 @@
+# clock tree, routing and finish of the partition (laypnr), its GDS (klayout) and its routed views
+KLAYOUT ?= klayout
+BACKEND_BUILD ?= $(BUILD)/iqf_link
+BACKEND_STAGES := cts global_route detail_route finish
+BACKEND_COMMON := flow/iqf_link/settings.tcl flow/iqf_link/settings_backend.tcl $(LAYOUT_COMMON)
+backend_env = LAYOUT_BUILD=$(BACKEND_BUILD) LAYOUT_NETLIST=$(SYNTH_NETLIST_iqf_link) LAYOUT_SDC=$(LAYOUT_SDC_iqf_link)
+
+# The run record's closing checks time the first corner alone (STA-1556); each stage reports both corners
+# itself. DRT-9890 lists the LEF's preferred enclosures, density and current rules, which the router does not
+# model and the decks and sign-off judge.
+BACKEND_ALLOW := STA-1556 DRT-9890
+
+BACKEND_CHECKS_cts := placement power_grid clocked timed setup hold limits
+BACKEND_CHECKS_global_route := placement power_grid clocked timed setup hold limits
+BACKEND_CHECKS_detail_route := placement power_grid routed route_violations antennas
+BACKEND_CHECKS_finish := placement power_grid routed route_violations antennas clocked timed setup hold limits
+
+BACKEND_PREVIOUS_cts := place
+BACKEND_PREVIOUS_global_route := cts
+BACKEND_PREVIOUS_detail_route := global_route
+BACKEND_PREVIOUS_finish := detail_route
+
+# the finish stage saves final.odb, final.def, final.v and final.spef
+BACKEND_OUTPUT_cts := cts.odb
+BACKEND_OUTPUT_global_route := global_route.odb
+BACKEND_OUTPUT_detail_route := detail_route.odb
+BACKEND_OUTPUT_finish := final.odb
+
+define backend_stage
+$(BACKEND_BUILD)/$(1).stamp: $(BACKEND_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb FORCE
+	$$(call stamp,$(BACKEND_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb flow/iqf_link/$(1).tcl $(BACKEND_COMMON) $(wildcard flow/sdc/iqf_link_*.sdc),$(LAYPNR_VERSION) $(LAYOUT_SDC_iqf_link) $(BACKEND_CHECKS_$(1)) $(BACKEND_ALLOW))
+
+$(BACKEND_BUILD)/$(BACKEND_OUTPUT_$(1)): $(BACKEND_BUILD)/$(1).stamp
+	$(backend_env) LAYOUT_STAGE=flow/iqf_link/$(1).tcl LAYOUT_CHECKS="$(BACKEND_CHECKS_$(1))" \
+	  $(LAYPNR) --no-guess $(addprefix --allow ,$(BACKEND_ALLOW)) -exit tools/layout_stage.tcl > $(BACKEND_BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(BACKEND_BUILD)/$(1).log; exit 1; }
+	tail -1 $(BACKEND_BUILD)/$(1).log | grep -q 'The run ends: pass' || { tail -30 $(BACKEND_BUILD)/$(1).log; exit 1; }
+	touch $$@
+endef
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
+$(BACKEND_BUILD)/final.def $(BACKEND_BUILD)/final.v $(BACKEND_BUILD)/final.spef: $(BACKEND_BUILD)/final.odb ;
+
+# GDS: the cells' own layouts under the routed DEF, through a copy of the platform's technology whose
+# LEF paths are absolute
+GDS_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+GDS_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
+
+$(BACKEND_BUILD)/final.gds: $(BACKEND_BUILD)/final.def scripts/merge_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS)
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd layout_def=$< -rd gds_out=$@ \
+	  -rd technology_file=$(word 1,$(GDS_TECH)) -rd layer_file=$(word 2,$(GDS_TECH)) \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_files="$(GDS_CELLS)" > $(BACKEND_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(BACKEND_BUILD)/gds.log; rm -f $@; exit 1; }
+	grep -q '^merge_gds: iqf_link' $(BACKEND_BUILD)/gds.log || { tail -20 $(BACKEND_BUILD)/gds.log; rm -f $@; exit 1; }
+
+# the routed partition's timing views, each corner in a session of its own; the slow one writes the LEF
+ROUTED_VIEWS := $(BACKEND_BUILD)/routed/iqf_link.lef $(foreach corner,$(VIEW_CORNERS),$(BACKEND_BUILD)/routed/iqf_link_$(corner).lib)
+
+define routed_view
+$(BACKEND_BUILD)/routed/views_$(1).stamp: $(BACKEND_BUILD)/final.odb FORCE
+	$$(call stamp,$(BACKEND_BUILD)/final.odb $(BACKEND_BUILD)/final.spef flow/iqf_link/views_routed.tcl $(BACKEND_COMMON) $(wildcard flow/sdc/iqf_link_*.sdc),$(LAYPNR_VERSION) $(LAYOUT_SDC_iqf_link) $(1))
+
+$(BACKEND_BUILD)/routed/iqf_link_$(1).lib: $(BACKEND_BUILD)/routed/views_$(1).stamp
+	$(backend_env) LAYOUT_STAGE=flow/iqf_link/views_routed.tcl LAYOUT_CORNER=$(1) LAYOUT_CHECKS= \
+	  $(LAYPNR) --no-guess -exit tools/layout_stage.tcl > $(BACKEND_BUILD)/routed/views_$(1).log 2>&1 \
+	  || { tail -30 $(BACKEND_BUILD)/routed/views_$(1).log; exit 1; }
+	tail -1 $(BACKEND_BUILD)/routed/views_$(1).log | grep -q 'The run ends: pass' || { tail -30 $(BACKEND_BUILD)/routed/views_$(1).log; exit 1; }
+	touch $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call routed_view,$(corner))))
+$(BACKEND_BUILD)/routed/iqf_link.lef: $(BACKEND_BUILD)/routed/iqf_link_slow.lib ;
+
+.PHONY: route
+route: $(BACKEND_BUILD)/final.gds $(BACKEND_BUILD)/final.v $(ROUTED_VIEWS)
