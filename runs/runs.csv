@@ -13,3 +13,16 @@ iqf_link,port_buffers,2026-12-25,9709af8+,place,0.00,0.00,-0.65,0.0986,n/a,56661
 iqf_top,port_buffers,2026-12-25,9709af8+,place,0.00,0.00,0.19,0.0960,n/a,522355,against the buffered partition with the old budgets: link_rx 4.31 ns; tmr 3.64; rst_n 3.14; mgmt_tx_word 2.50 and stat 4.40 still over; not kept
 iqf_link,budgets,2026-12-25,9709af8+,place,0.00,0.00,-0.66,0.0995,n/a,566141,budgets from the placed floorplan; worst setup +0.73 in func and capture and +1.69 in shift; port paths 0.73 and more; port buffers within 30 um of their pins
 iqf_top,budgets,2026-12-25,9709af8+,place,0.00,0.00,0.20,0.0970,n/a,520348,func +1.18; capture +1.18; shift +0.58 (hold +0.20 +0.20 +0.48); every partition pin within its budget by 0.63 ns or more; register chain's scan ports on clk_reg
+iqf_link,cts_distance_160,2026-12-25,9709af8+,cts,0.00,0.00,0.10,,n/a,625881,buffers 160 um apart: 25 levels and 3.89-4.01 ns of latency; 3595 hold buffers (7.1%); not kept
+iqf_link,cts_plan,2026-12-25,9709af8+,cts,0.00,0.00,0.10,,n/a,587432,no buffer distance; leaves of 8; skew bound 0.15 ns; 9 levels and 1.48-1.61 ns; 1496 hold buffers (3.6%)
+iqf_link,route_hold_010,2026-12-25,9709af8+,global_route,0.00,0.00,0.10,0,n/a,589918,3 gcell edges one track over the adjusted capacity; 184 antenna nets bridged and 1 diode
+iqf_link,route_hold_010,2026-12-25,9709af8+,finish,0.00,0.00,0.01,0,0,589923,extracted; fast hold 0.013 ns; 1624 hold buffers (3.7%)
+iqf_link,signoff_quick_unbuffered,2026-12-25,9709af8+,signoff,0.00,0.00,0.01,0,0,589923,layout and timing checks: electrical fails port_buffers (728 ports); fast hold 0.008 ns
+iqf_link,route_hold_015,2026-12-25,9709af8+,finish,0.00,0.00,0.06,0,0,,new budgets before port buffers; 4171 hold buffers (7.5%); fast hold 0.058 ns; not kept
+iqf_link,route_hold_012,2026-12-25,9709af8+,finish,0.00,0.00,0.03,0,0,,new budgets before port buffers; 2648 hold buffers (5.0%); fast hold 0.032 ns; hold margin kept
+iqf_link,routed,2026-12-25,4b0b153+,cts,0.00,0.00,0.12,,n/a,608744,port buffers in place; 8-11 levels; 1.43-1.54 ns; 2059 hold buffers (4.0%)
+iqf_link,routed,2026-12-25,4b0b153+,global_route,0.00,0.00,0.12,0,n/a,612416,3 gcell edges one track over the adjusted capacity; 2 antenna nets
+iqf_link,routed,2026-12-25,4b0b153+,detail_route,,,,0,0,612416,four passes from 223 markers; 45 antenna jumpers; 1834085 um of wire
+iqf_link,routed,2026-12-25,4b0b153+,finish,0.00,0.00,0.08,0,0,612416,extracted; worst setup 0.653 ns slow; 2341 hold buffers (4.4%); 53375 fill cells
+iqf_link,signoff_whole,2026-12-25,9709af8+,signoff,0.00,0.00,0.09,0,0,612416,24 checks pass; bench coverage mutants and gatesim fail on the bench's random and resets tests (also on RTL); record has no row
+iqf_link,signoff_quick_routed,2026-12-25,4b0b153+,signoff,0.00,0.00,0.09,0,0,612416,layout and timing checks on build/iqf_link: 8 of 8 pass; setup 0.740 ns; hold 0.087 ns

@@ -1,0 +1,59 @@
+import os
+import re
+import shutil
+
+import pya
+
+
+# The platform's technology names its LEF and map files relative to the folder of the DEF read, so the
+# merge uses a copy with absolute paths, written beside the output.
+def runtime_technology(template, layers, lefs, folder):
+    with open(template) as source:
+        text = source.read()
+    platform = os.path.dirname(os.path.realpath(template))
+    entries = "".join(f"<lef-files>{os.path.realpath(lef)}</lef-files>" for lef in lefs)
+    text = re.sub(r"<lef-files>.*?</lef-files>|<lef-files\s*/>", lambda _: entries, text, count=1)
+    text = re.sub(r"<map-file>(.*?)</map-file>",
+                  lambda found: f"<map-file>{os.path.join(platform, found.group(1))}</map-file>", text)
+    os.makedirs(folder, exist_ok=True)
+    copy = os.path.join(folder, os.path.basename(template))
+    with open(copy, "w") as target:
+        target.write(text)
+    shutil.copy(layers, folder)
+    return copy
+
+
+def cell_names(path):
+    library = pya.Layout()
+    library.read(path)
+    return {cell.name for cell in library.each_cell()}
+
+
+def main(def_path, gds_path, tech_path, layers_path, lefs, cells):
+    for path in [def_path, tech_path, layers_path] + lefs + cells:
+        if not os.path.isfile(path):
+            raise RuntimeError(f"merge_gds: {path} is missing")
+
+    technology = pya.Technology()
+    technology.load(runtime_technology(tech_path, layers_path, lefs, os.path.dirname(gds_path) or "."))
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.macro_layout_files = cells
+    options.lefdef_config = config
+
+    layout = pya.Layout()
+    layout.read(def_path, options)
+    top = layout.top_cell()
+
+    # each placed cell takes its drawn layout, never the outline of its LEF
+    drawn = set().union(*(cell_names(path) for path in cells))
+    placed = {layout.cell(index).name for index in top.each_child_cell()}
+    undrawn = sorted(name for name in placed if name not in drawn and not name.startswith("VIA"))
+    if undrawn:
+        raise RuntimeError(f"merge_gds: no drawn layout for {len(undrawn)} cells: {' '.join(undrawn[:8])}")
+
+    layout.write(gds_path)
+    print(f"merge_gds: {top.name}, {len(placed)} placed cells, written to {gds_path}")
+
+
+main(layout_def, gds_out, technology_file, layer_file, lef_files.split(), cell_files.split())
