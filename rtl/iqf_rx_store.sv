@@ -146,10 +146,17 @@ module iqf_rx_store (
   end
 
 `ifndef SYNTHESIS
-  // The SRAM pins are not visible at the top's ports, so the latency is checked here. No write
-  // comes within five cycles of reset, so the check needs no reset term.
+  // The SRAM pins are not visible at the top's ports, so the latency is checked here. The check
+  // starts at the first reset, since a random start state may hold a write enable.
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   property write_latency;
-    @(posedge clk) sram_wr_en |-> {sram_wr_data1, sram_wr_data0} == $past(link_rx_data, 5);
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+      sram_wr_en |-> {sram_wr_data1, sram_wr_data0} == $past(link_rx_data, 5);
   endproperty
 
   assert property (write_latency)

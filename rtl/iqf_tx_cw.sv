@@ -91,11 +91,18 @@ module iqf_tx_cw (
   end
 
 `ifndef SYNTHESIS
+  // the checks start at the first reset, since a random start state may hold anything
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // a payload word that reached the FIFO after its slot would sit at the
   // head behind its own time; the head is never such a word, so the FIFO
   // never runs dry when a tagged word is due
   // verilator lint_off SYNCASYNCNET
-  word_on_time : assert property (@(posedge clk) disable iff (!rst_n)
+  word_on_time : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     run && word_valid && (due == 5'd0 || (due >= 5'd2 && word_parity == due_parity))
       |-> word_parity == due_parity && (due == 5'd0 || word_index >= due))
     else $error("payload word %0d reached the word FIFO after its slot", word_index);

@@ -92,12 +92,19 @@ module iqf_tx_word_fifo #(
   assign head_valid = count != '0;
 
 `ifndef SYNTHESIS
+  // the checks start at the first reset, since a random start state may hold anything
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   initial begin
     assert (DEPTH % 2 == 0) else $fatal(1, "word FIFO depth must be even");
   end
 
   // verilator lint_off SYNCASYNCNET
-  overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     32'(count) + 32'(push0) + 32'(push1) - 32'(pop) <= DEPTH)
     else $error("word FIFO overflow");
   // verilator lint_on SYNCASYNCNET
