@@ -465,6 +465,11 @@ port accepts a transfer while the logic behind it is in reset: ``tready`` and
 The register side sees the release of the core reset about 3 ``clk_reg``
 cycles late, so a request in that window is still answered with ``reg_err``.
 
+A clock gate in front of registers that have a reset is also enabled while the
+core reset is asserted, so that the reset acts at a clock edge even in a
+simulation that starts in reset, where an asynchronous reset sees no falling
+edge.
+
 Register handshake
 ~~~~~~~~~~~~~~~~~~
 

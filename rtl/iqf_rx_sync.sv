@@ -143,10 +143,11 @@ module iqf_rx_sync (
     .gclk    (number_clk)
   );
 
-  // word 1 is in the input register while hf_q is set
+  // Word 1 is in the input register while hf_q is set. The gate also opens in reset, so that a
+  // simulation that starts in reset applies it by a clock edge, since the word is read as a register.
   iqf_clock_gate u_mgmt_gate (
     .clk     (clk),
-    .en      (hf_q),
+    .en      (hf_q || !rst_n),
     .test_en (scan_en),
     .gclk    (mgmt_clk)
   );

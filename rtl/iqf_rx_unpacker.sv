@@ -92,12 +92,13 @@ module iqf_rx_unpacker #(
 
   assign stall = bb_rx_tvalid && !bb_rx_tready;
 
-  // everything from the sequencer to the port advances together
+  // Everything from the sequencer to the port advances together. The gates of registers with a
+  // reset also open in reset, so that a simulation that starts in reset applies it by a clock edge.
   logic run_clk;
 
   iqf_clock_gate u_run_gate (
     .clk     (clk),
-    .en      (!stall),
+    .en      (!stall || !rst_n),
     .test_en (scan_en),
     .gclk    (run_clk)
   );
@@ -133,7 +134,7 @@ module iqf_rx_unpacker #(
 
   iqf_clock_gate u_rate_gate (
     .clk     (clk),
-    .en      (rate_load),
+    .en      (rate_load || !rst_n),
     .test_en (scan_en),
     .gclk    (rate_clk)
   );

@@ -210,9 +210,10 @@ module iqf_tx_scheduler #(
     end
   end
 
+  // the gate also opens in reset, so that a simulation that starts in reset applies it by a clock edge
   iqf_clock_gate u_table_gate (
     .clk     (clk),
-    .en      (switch_now),
+    .en      (switch_now || !rst_n),
     .test_en (scan_en),
     .gclk    (table_clk)
   );
