@@ -73,6 +73,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=backpressure",
       "+test=commit",
+      "+test=sync",
+      "+test=random",
       "+test=shift"
     ]
   },

@@ -11,6 +11,7 @@ package iqf_model_pkg;
   localparam int CYCLE_FRAMES = 115200;
   localparam int CYCLES_PER_HYPERFRAME = 8192;
   localparam int HYPERFRAME_NUMBERS = 614400;
+  localparam int RTD_BITS = 20;
   localparam int MAX_RATE = 8;
   localparam int MAX_READS = 32;
   localparam int TDEST_RANGE = 16;
@@ -272,10 +273,13 @@ package iqf_model_pkg;
 
   // round-trip delay
 
+  // only the hyperframe difference modulo 128 fits the 20-bit result
   function automatic longint rtd_formula(int unsigned h_now, int unsigned h_rx,
                                          int unsigned cycles_into_hyperframe, int unsigned constant);
     longint hyperframes = (longint'(h_now) - longint'(h_rx) + HYPERFRAME_NUMBERS) % HYPERFRAME_NUMBERS;
-    return hyperframes * CYCLES_PER_HYPERFRAME + longint'(cycles_into_hyperframe) - longint'(constant);
+    longint cycles = (hyperframes % (2 ** RTD_BITS / CYCLES_PER_HYPERFRAME)) * CYCLES_PER_HYPERFRAME
+                     + longint'(cycles_into_hyperframe) - longint'(constant);
+    return cycles & (2 ** RTD_BITS - 1);
   endfunction
 
   // the formula applied to a loop of the given delay, with the cycle count at

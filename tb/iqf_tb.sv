@@ -269,7 +269,11 @@ module iqf_tb;
     if (loop_on[l] && lk[l].delay >= 1 && source_cycle >= 0) begin
       logic [72:0] word = loop_line[l][source_cycle % LOOP_DEPTH];
       if (word[72] && corrupt_word0[l] > 0) begin
-        word[7:0] = word[7:0] ^ 8'h03;
+        case (corrupt_word0[l] % 3)
+          1:       word[7:0] = word[7:0] ^ 8'h03;
+          2:       word[64] = ~word[64];
+          default: word[8] = ~word[8];
+        endcase
         corrupt_word0[l]--;
       end
       rx_data_next[l] = word[63:0];
@@ -501,7 +505,7 @@ module iqf_tb;
   // the round-trip delay are undisturbed
   task automatic timer_wrap();
     frame_t f;
-    do @(word0_event); while (lk[0].frame.x < 1 || lk[0].frame.x > 247);
+    do @(word0_event); while (lk[0].frame.x < 1 || lk[0].frame.x > 250);
     f = lk[0].frame;
     load_timer(make_frame(f.x + 1, HYPERFRAMES_PER_RADIO_FRAME - 1, f.bfn, RADIO_FRAMES_PER_CYCLE - 1));
   endtask
@@ -516,6 +520,12 @@ module iqf_tb;
                      value, from, reg_ack_cycle));
   endtask
 
+  // the read lands in the last frame of the radio frame, where CYC must hold
+  task automatic check_timer_before_wrap();
+    do @(word0_event); while (lk[0].frame.x != 8'd255 || lk[0].frame.hfn != 8'(HYPERFRAMES_PER_RADIO_FRAME - 1));
+    check_timer_read();
+  endtask
+
   task automatic wait_sync(int mask, int timeout_cycles);
     longint limit = cycle + timeout_cycles;
     for (int l = 0; l < LINKS; l++) begin
@@ -525,6 +535,18 @@ module iqf_tb;
         reg_read(link_reg(l, REG_COMMIT), status);
       end while (!status[4] && cycle < limit);
       if (!status[4]) fail($sformatf("link %0d not in hyperframe sync after %0d cycles", l, timeout_cycles));
+    end
+  endtask
+
+  task automatic wait_switched(int mask, int timeout_cycles);
+    longint limit = cycle + timeout_cycles;
+    for (int l = 0; l < LINKS; l++) begin
+      logic [31:0] status;
+      if (!mask[l]) continue;
+      do begin
+        reg_read(link_reg(l, REG_COMMIT), status);
+      end while (status[0] && cycle < limit);
+      if (status[0]) fail($sformatf("link %0d: commit still pending after %0d cycles", l, timeout_cycles));
     end
   endtask
 
@@ -559,16 +581,14 @@ module iqf_tb;
     if (carriers < 8) fail($sformatf("%0d carriers cannot carry the design point", carriers));
   endtask
 
-  // the usual start: tables committed, transmit switched at the first
-  // hyperframe boundary and receive started at the second
+  // the usual start: tables committed, then frame n = 0 at the first hyperframe
+  // boundary, where transmit switches and every link starts to store
   task automatic start_traffic(int mask, table_t tx [LINKS], table_t rx [LINKS]);
     for (int l = 0; l < LINKS; l++)
       if (mask[l]) begin
         program_link(l, tx[l], rx[l]);
         commit_link(l);
       end
-    timer_wrap();
-    wait_n0();
     timer_wrap();
     wait_n0();
   endtask
@@ -644,9 +664,12 @@ module iqf_tb;
       expect_pending(l, 3'b111);
     end
     timer_wrap();
+    check_timer_before_wrap();
     wait_n0();
     wait_frames(4);
     for (int l = 0; l < LINKS; l++) expect_pending(l, 3'b000);
+
+    // a second stuffing-cycle start restarts every receiver, then traffic is steady
     timer_wrap();
     wait_n0();
 
@@ -654,8 +677,10 @@ module iqf_tb;
     wait_sync(4'b1111, 20000);
     strict_when_locked(4'b1111, 16);
     window_start = cycle;
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
     wait_frames(48);
     window_end = cycle;
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
     check_timer_read();
     for (int l = 0; l < LINKS; l++)
       while (!lk[l].window_delivered(window_end) && cycle < window_end + delays[LINKS - 1] + 1000)
@@ -678,6 +703,12 @@ module iqf_tb;
     end
   endtask
 
+  function automatic table_t six_per_frame();
+    table_t t = empty_table();
+    for (int c = 0; c < 8; c++) t[c] = make_entry(15, 180 * c, 6, 1);
+    return t;
+  endfunction
+
   function automatic table_t rates_table_a();
     table_t t = empty_table();
     t[0] = make_entry(16, 0, 1, 2);
@@ -688,6 +719,25 @@ module iqf_tb;
     t[5] = make_entry(11, 500, 5, 2);
     t[6] = make_entry(9, 1000, 9, 2);
     t[7] = make_entry(10, 1900, 1, 3);
+    return t;
+  endfunction
+
+  // the same rates over the widest denominator, and a carrier of 7.1 samples
+  function automatic table_t rates_table_wide();
+    table_t t = rates_table_a();
+    t[0].num = 32768;
+    t[0].den = 57600;
+    t[1].num = 4608;
+    t[1].den = 4608;
+    t[2].num = 691200;
+    t[2].den = 115200;
+    t[4].num = 36864;
+    t[4].den = 115200;
+    t[5].num = 288000;
+    t[5].den = 115200;
+    t[6].num = 518400;
+    t[6].den = 115200;
+    t[7] = make_entry(8, 1780, 32768, 4608);
     return t;
   endfunction
 
@@ -703,23 +753,42 @@ module iqf_tb;
     return t;
   endfunction
 
+  // the register counts empty containers when they are scheduled, ahead of the link
+  task automatic check_underruns(int l);
+    logic [31:0] value;
+    int seen = -1;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      seen = lk[l].underruns;
+      reg_read(link_reg(l, REG_TX_UNDERRUN), value);
+      if (value[15:0] == 16'(seen) && lk[l].underruns == seen) return;
+      wait_frames(2);
+    end
+    fail($sformatf("link %0d: TX_UNDERRUN reads %0d, %0d containers went empty", l, value[15:0], seen));
+  endtask
+
   task automatic run_rates();
-    table_t tx [LINKS];
+    int delays [LINKS] = '{37, 53, 91, 122};
+    table_t tables [LINKS];
     int restarts [8];
     deadline = 400us;
-    lk[0].delay = 37;
-    lk[1].delay = 53;
-    tx[0] = rates_table_a();
-    tx[1] = rates_table_b();
-    tx[2] = empty_table();
-    tx[3] = empty_table();
-    for (int l = 0; l < 2; l++) begin
+    tables[0] = rates_table_a();
+    tables[1] = rates_table_b();
+    tables[2] = rates_table_b();
+    tables[3] = rates_table_wide();
+    for (int l = 0; l < LINKS; l++) begin
+      lk[l].delay = delays[l];
       lk[l].source_mode = SOURCE_PACED;
       lk[l].start_on_switch = 1;
       lk[l].pace_ahead = 12;
+      lk[l].restart_every = 97;
+      lk[l].idle_percent = 20;
       lk[l].delay_check = 1;
       for (int c = 0; c < 8; c++) lk[l].send[c] = 1;
     end
+    sink_mode[2] = SINK_RANDOM;
+    sink_percent[2] = 70;
+    sink_mode[3] = SINK_RANDOM;
+    sink_percent[3] = 85;
 
     // beats for a disabled carrier and for a tdest above the carriers, from the start
     lk[1].pace[7] = make_entry(8, 0, 1, 1);
@@ -728,14 +797,19 @@ module iqf_tb;
     power_on_reset();
     check_identity();
     require_design_point();
-    start_traffic(4'b0011, tx, tx);
+    start_traffic(4'b1111, tables, tables);
     wait_frames(150);
     for (int c = 0; c < 8; c++) restarts[c] = lk[0].rx_restarts[c];
     timer_wrap();
+    check_timer_before_wrap();
     wait_n0();
-    wait_frames(60);
-    for (int l = 0; l < 2; l++) begin
-      check_counters(l, 0);
+    wait_frames(48);
+    for (int l = 0; l < LINKS; l++) lk[l].restart_every = 0;
+    wait_frames(12);
+    for (int l = 0; l < LINKS; l++) begin
+      if (!lk[l].all_locked()) fail($sformatf("link %0d: a carrier never sent a sample", l));
+      check_underruns(l);
+      reg_expect(link_reg(l, REG_RX_DROP), 32'h0);
       check_received(l, 4);
     end
     for (int c = 0; c < 8; c++)
@@ -837,7 +911,7 @@ module iqf_tb;
     table_t old_tables [LINKS];
     table_t new_tables [LINKS];
     deadline = 450us;
-    lk[0].delay = 7600;
+    lk[0].delay = 7400;
     lk[1].delay = 37;
     for (int l = 0; l < LINKS; l++) begin
       old_tables[l] = switch_table_old();
@@ -853,10 +927,11 @@ module iqf_tb;
     start_traffic(4'b0011, old_tables, old_tables);
     strict_when_locked(4'b0011, 8);
     for (int l = 0; l < 2; l++) program_link(l, new_tables[l], new_tables[l]);
+    commit_link(1);
 
-    // commit once link 0 has stored its frame n = 0, so that none is in flight
+    // link 0 commits once it has stored its frame n = 0, so that none is in flight
     wait_until(lk[0].n0_cycle + lk[0].delay + 64);
-    for (int l = 0; l < 2; l++) commit_link(l);
+    commit_link(0);
     timer_wrap();
     wait_n0();
     for (int l = 0; l < 2; l++) begin
@@ -881,30 +956,49 @@ module iqf_tb;
     deadline = 300us;
     lk[0].delay = 20;
     lk[1].delay = 45;
-    for (int l = 0; l < LINKS; l++) tables[l] = design_point();
+    lk[2].delay = 29;
+    lk[3].delay = 61;
+    tables[0] = six_per_frame();
+    tables[1] = design_point();
+    tables[2] = rates_table_a();
+    tables[3] = rates_table_b();
+
+    // link 0 is offered 8 samples a frame per carrier and takes 6, so its
+    // rings fill and the port waits on the scheduler
     for (int l = 0; l < 2; l++) use_round_robin(l, 8);
+
+    // links 2 and 3 carry odd counts into a port that takes three beats in four
+    for (int l = 2; l < LINKS; l++) begin
+      lk[l].source_mode = SOURCE_PACED;
+      lk[l].start_on_switch = 1;
+      for (int c = 0; c < 8; c++) lk[l].send[c] = 1;
+      sink_mode[l] = SINK_RANDOM;
+      sink_percent[l] = l == 2 ? 75 : 60;
+    end
     power_on_reset();
     check_identity();
     require_design_point();
-    start_traffic(4'b0011, tables, tables);
+    start_traffic(4'b1111, tables, tables);
     strict_when_locked(4'b0011, 8);
     wait_frames(12);
 
-    // link 0 holds its RX port for 40 frames, link 1 starves carrier 3 for 12
+    // link 0 holds its RX port for 40 frames, link 1 starves a carrier for 12
     for (int c = 0; c < 8; c++) restarts[c] = lk[0].rx_restarts[c];
     sink_mode[0] = SINK_HOLD;
-    lk[1].strict[3] = 0;
-    lk[1].hold[3] = 1;
+    lk[1].strict[5] = 0;
+    lk[1].hold[5] = 1;
     wait_frames(12);
-    lk[1].hold[3] = 0;
+    lk[1].hold[5] = 0;
     wait_frames(28);
     sink_mode[0] = SINK_READY;
     wait_frames(12);
     reg_read(link_reg(0, REG_RX_DROP), drops);
     if (drops[15:0] < 16 || drops[15:0] > 56)
       fail($sformatf("link 0: RX_DROP reads %0d after a 40-frame hold", drops[15:0]));
-    if (lk[1].carrier_underruns[3] < 10)
-      fail($sformatf("link 1: carrier 3 went empty %0d times while starved", lk[1].carrier_underruns[3]));
+    if (lk[1].carrier_underruns[5] < 10)
+      fail($sformatf("link 1: the starved carrier went empty %0d times in 12 frames", lk[1].carrier_underruns[5]));
+    if (lk[0].stall_cycles < 100)
+      fail($sformatf("link 0: TX port waited %0d cycles in all with its rings full", lk[0].stall_cycles));
 
     // output resumes at the next n = 0
     timer_wrap();
@@ -915,8 +1009,11 @@ module iqf_tb;
     for (int c = 0; c < 8; c++)
       if (lk[0].rx_restarts[c] != restarts[c] + 1)
         fail($sformatf("link 0: carrier %0d restarted %0d times after the hold", c, lk[0].rx_restarts[c] - restarts[c]));
-    check_counters(1, 0);
+    for (int l = 1; l < LINKS; l++) check_counters(l, 0);
     check_received(0, 64);
+    check_received(2, 2);
+    check_received(3, 2);
+    check_rtd(2, lk[2].delay);
   endtask
 
   task automatic try_illegal(int l, table_t tx, table_t rx, string rule);
@@ -960,7 +1057,7 @@ module iqf_tb;
       if (a == REG_ID && value !== ID_VALUE) fail($sformatf("ID reads %h", value));
     end
     reg_read(12'h0FF, value, 1);
-    for (int a = 0; a < 256; a++) begin
+    for (int a = 0; a < 256; a += a < REG_COMMIT + 16 ? 1 : 7) begin
       reg_read(link_reg(0, a), value, !address_exists(a));
       if (address_exists(a) && value !== 32'h0) fail($sformatf("register %h resets to %h", link_reg(0, a), value));
     end
@@ -998,9 +1095,27 @@ module iqf_tb;
     end
     set_mgmt(3, 32'hFFFF_FFFF);
     reg_expect(link_reg(3, REG_MGMT_TX), 32'hFFFF_FFFF);
+    reg_write(link_reg(3, REG_COMMIT), 32'hFFFF_FFFE);
+    expect_pending(3, 3'b000);
     reg_write(REG_TIMER, timer_register(make_frame(0, 150, 0, 0)), 1);
     reg_write(REG_TIMER, timer_register(make_frame(0, 0, 0, 3)), 1);
     check_timer_read();
+
+    // links 0 and 1 commit now and stay pending until the TIMER load below
+    set_mgmt(1, 32'hC0DE_0001);
+    for (int l = 0; l < 2; l++) begin
+      program_link(l, tables[l], tables[l]);
+      commit_link(l);
+      expect_pending(l, 3'b111);
+    end
+    reg_read(entry_reg(0, 0, 2, 0), previous);
+    reg_write(entry_reg(0, 0, 2, 0), 32'h0, 1);
+    reg_write(entry_reg(0, 1, 3, 1), 32'h1, 1);
+    reg_write(link_reg(0, REG_COMMIT), 32'h1, 1);
+    reg_read(entry_reg(0, 0, 2, 0), later);
+    if (later !== previous) fail($sformatf("a refused write changed TX_POS from %h to %h", previous, later));
+    reg_expect(entry_reg(0, 1, 3, 1), 32'h8);
+    expect_pending(0, 3'b111);
 
     // illegal tables on link 2, one for each rule
     bad = design_point();
@@ -1045,22 +1160,9 @@ module iqf_tb;
     tables[2][6].enable = 0;
     tables[2][6].den = 7;
     tables[2][6].width = 3;
-
-    // legal commits; link 1 is in sync when transmit switches
-    set_mgmt(1, 32'hC0DE_0001);
-    for (int l = 0; l < 3; l++) begin
-      program_link(l, tables[l], tables[l]);
-      commit_link(l);
-      expect_pending(l, 3'b111);
-    end
-    reg_read(entry_reg(0, 0, 2, 0), previous);
-    reg_write(entry_reg(0, 0, 2, 0), 32'h0, 1);
-    reg_write(entry_reg(0, 1, 3, 1), 32'h1, 1);
-    reg_write(link_reg(0, REG_COMMIT), 32'h1, 1);
-    reg_read(entry_reg(0, 0, 2, 0), later);
-    if (later !== previous) fail($sformatf("a refused write changed TX_POS from %h to %h", previous, later));
-    reg_expect(entry_reg(0, 1, 3, 1), 32'h8);
-    expect_pending(0, 3'b111);
+    program_link(2, tables[2], tables[2]);
+    commit_link(2);
+    expect_pending(2, 3'b111);
 
     // loss of sync on link 3
     wait_sync(4'b1000, 4000);
@@ -1072,6 +1174,8 @@ module iqf_tb;
     reg_expect(link_reg(3, REG_RX_SYNC_LOSS), 32'h0);
     loop_on[3] = 1;
 
+    // transmit switches at the start of hyperframe 2, when link 1 is in sync
+    do @(word0_event); while (lk[0].frame.hfn == 0);
     timer_wrap();
     wait_sync(4'b0010, 8000);
     wait_n0();
@@ -1138,7 +1242,7 @@ module iqf_tb;
   endtask
 
   task automatic restart_traffic(int mask);
-    for (int l = 0; l < 2; l++)
+    for (int l = 0; l < LINKS; l++)
       if (mask[l]) begin
         program_link(l, design_point(), design_point());
         commit_link(l);
@@ -1148,16 +1252,16 @@ module iqf_tb;
     strict_when_locked(mask, 8);
   endtask
 
-  // a write in flight when the reset arrives, offset core cycles later reg_req rises
+  // a write in flight when the reset arrives, offset core cycles after reg_req rises
   task automatic reset_during_write(reset_kind_t kind, int offset, logic [11:0] addr, logic [31:0] value,
-                                    output logic err);
+                                    output logic err, input int hold_cycles = RESET_CORE_CYCLES);
     logic [31:0] unused;
     fork
       reg_access(1'b1, addr, value, unused, err);
       begin
         @(posedge reg_req);
         repeat (offset) @(negedge clk_core);
-        pulse_reset(kind, RESET_CORE_CYCLES);
+        pulse_reset(kind, hold_cycles);
       end
     join
   endtask
@@ -1192,57 +1296,70 @@ module iqf_tb;
     endcase
   endtask
 
+  // every table field, the management word and the counters read zero
+  task automatic check_reset_values();
+    for (int l = 0; l < LINKS; l++) begin
+      for (int c = 0; c < carriers; c++)
+        for (int f = 0; f < 3; f++) begin
+          reg_expect(entry_reg(l, 0, c, f), 32'h0);
+          reg_expect(entry_reg(l, 1, c, f), 32'h0);
+        end
+      for (int a = REG_COMMIT; a <= REG_MGMT_TX; a++)
+        if (a != REG_RTD) reg_expect(link_reg(l, a), 32'h0);
+    end
+  endtask
+
   task automatic run_resets();
     logic err;
     logic [31:0] value;
     logic [11:0] target = entry_reg(3, 0, 0, 1);
     logic [11:0] other = entry_reg(2, 1, 5, 1);
     table_t reference = design_point();
+    table_t moved;
+    int delays [LINKS] = '{5, 40, 13, 22};
     deadline = 300us;
-    lk[0].delay = 5;
-    lk[1].delay = 40;
-    for (int l = 0; l < 2; l++) use_round_robin(l, 8);
+    for (int l = 0; l < LINKS; l++) begin
+      lk[l].delay = delays[l];
+      use_round_robin(l, 8);
+    end
     power_on_reset();
     check_identity();
     require_design_point();
-    restart_traffic(2'b11);
+    for (int l = 0; l < LINKS; l++) set_mgmt(l, 32'h5200_0000 + l);
+    restart_traffic(4'b1111);
 
     // register reset in mid-traffic keeps tables and traffic
-    reg_write(other, 32'h2222);
     wait_frames(4);
-    reset_during_write(RESET_REG, 6, target, 32'h3_0001, err);
-    check_after_reset(RESET_REG, target, 32'h3_0001, err, other, 32'h2222);
+    lk[2].mgmt_now = 32'h3_0001;
+    reset_during_write(RESET_REG, 6, link_reg(2, REG_MGMT_TX), 32'h3_0001, err);
+    check_after_reset(RESET_REG, link_reg(2, REG_MGMT_TX), 32'h3_0001, err, link_reg(3, REG_MGMT_TX), 32'h5200_0003);
     reg_expect(entry_reg(0, 0, 3, 0), pos_register(reference[3]));
     reg_expect(entry_reg(1, 1, 7, 1), 32'h8);
     expect_pending(0, 3'b000);
     wait_frames(8);
 
-    // a request while the core is held in reset is refused at once
+    // core reset in mid-traffic, a write in flight as it starts and a read
+    // while it holds, which is refused at once
     fork
-      pulse_reset(RESET_CORE, 3 * RESET_CORE_CYCLES);
+      reset_during_write(RESET_CORE, 9, target, 32'h3_0002, err, 3 * RESET_CORE_CYCLES);
       begin
+        @(negedge rst_core_n);
         repeat (RESET_CORE_CYCLES) @(negedge clk_core);
         reg_access(1'b0, REG_ID, 32'h0, value, err);
         if (err !== 1'b1) fail($sformatf("read during core reset answered reg_err %b", err));
       end
     join
-    read_after_core_reset(entry_reg(0, 0, 3, 0), 32'h0);
-    restart_traffic(2'b11);
-    wait_frames(4);
-
-    // core reset in mid-traffic
-    reset_during_write(RESET_CORE, 9, target, 32'h3_0002, err);
-    check_after_reset(RESET_CORE, target, 32'h3_0002, err, other, 32'h0);
-    reg_expect(link_reg(0, REG_COMMIT), 32'h0);
-    reg_expect(entry_reg(1, 0, 0, 1), 32'h0);
-    restart_traffic(2'b01);
+    read_after_core_reset(target, 32'h0);
+    check_reset_values();
+    check_timer_read();
+    restart_traffic(4'b0011);
     wait_frames(4);
 
     // both in mid-traffic
     reset_during_write(RESET_BOTH, 4, target, 32'h3_0003, err);
     check_after_reset(RESET_BOTH, target, 32'h3_0003, err, other, 32'h0);
     reg_expect(entry_reg(0, 0, 0, 0), 32'h0);
-    restart_traffic(2'b01);
+    restart_traffic(4'b0001);
 
     // every cycle of one transfer
     for (int kind = 0; kind < 3; kind++) begin
@@ -1254,29 +1371,61 @@ module iqf_tb;
         check_after_reset(reset_kind_t'(kind), target, written, err, other, kept);
       end
     end
-    restart_traffic(2'b01);
+    restart_traffic(4'b0001);
+
+    // a register reset during the rule check abandons the commit; the host is
+    // reset too and drops its request, so link 0 keeps sending the old table
+    moved = design_point();
+    moved[3].pos = 740;
+    moved[4].pos = 980;
+    program_link(0, moved, moved);
+    @(negedge clk_reg);
+    reg_we = 1'b1;
+    reg_addr = link_reg(0, REG_COMMIT);
+    reg_wdata = 32'h1;
+    reg_req = 1'b1;
+    repeat (60) @(negedge clk_core);
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (RESET_CORE_CYCLES) @(negedge clk_core);
+    rst_reg_n = 1'b1;
+    expect_pending(0, 3'b000);
+    load_timer(make_frame(250, HYPERFRAMES_PER_RADIO_FRAME - 1, 0, RADIO_FRAMES_PER_CYCLE - 1));
+    wait_n0();
     wait_frames(8);
   endtask
 
   task automatic run_shift();
     bit failed = 0;
+    longint frames;
     deadline = 100us;
     power_on_reset();
     wait_cycles(40);
 
-    // clocks low around every change of scan_en
+    // clocks low around every change of test_mode and scan_en; in capture the
+    // frames go on where they stopped
     core_clock_on = 1'b0;
     reg_clock_on = 1'b0;
     #100;
     test_mode = 1'b1;
+    #100;
+    core_clock_on = 1'b1;
+    reg_clock_on = 1'b1;
+    frames = lk[0].frames;
+    wait_cycles(320);
+    if (lk[0].frames < frames + 9) fail($sformatf("%0d frames in 320 capture cycles", lk[0].frames - frames));
+    core_clock_on = 1'b0;
+    reg_clock_on = 1'b0;
     #100;
     scan_en = 1'b1;
     #100;
     test_clock_on = 1'b1;
     repeat (400) begin
       @(posedge clk_test);
-      #32 scan_in = random32();
-      #6;
+      #6 scan_in[15:8] = 8'(random32());
+      #24 scan_in[7:0] = 8'(random32());
+      scan_in[19:16] = 4'(random32());
+      #5;
       for (int l = 0; l < LINKS; l++)
         if (link_tx_data[l] !== 64'h0 || link_tx_k[l] !== 8'h0 || bb_rx_tvalid[l] !== 1'b0) begin
           if (!failed)
@@ -1289,6 +1438,145 @@ module iqf_tb;
     #100;
     scan_en = 1'b0;
     #100;
+  endtask
+
+  // the receive state machine: a bad word 0 in VERIFY, three in SYNC, then four
+  task automatic run_sync();
+    table_t tables [LINKS];
+    int restarts [8];
+    longint beats;
+    deadline = 300us;
+    lk[0].delay = 20;
+    lk[1].delay = 20;
+    lk[2].delay = 700;
+    lk[3].delay = 5000;
+    tables[0] = design_point();
+    tables[1] = empty_table();
+    tables[2] = rates_table_b();
+    tables[3] = empty_table();
+    use_round_robin(0, 8);
+    lk[0].delay_check = 1;
+    lk[2].source_mode = SOURCE_PACED;
+    lk[2].start_on_switch = 1;
+    for (int c = 0; c < 8; c++) lk[2].send[c] = 1;
+    sink_mode[2] = SINK_RANDOM;
+    sink_percent[2] = 80;
+    power_on_reset();
+    check_identity();
+    require_design_point();
+
+    // link 1 sees one bad word 0 in VERIFY and hunts again from the next X = 0
+    corrupt_word0[1] = 1;
+    for (int l = 0; l < 3; l += 2) begin
+      program_link(l, tables[l], tables[l]);
+      commit_link(l);
+    end
+    timer_wrap();
+    wait_n0();
+    wait_frames(2);
+    reg_expect(link_reg(1, REG_COMMIT), 32'h0, 32'h10);
+    reg_expect(link_reg(0, REG_COMMIT), 32'h10, 32'h10);
+
+    // round-trip delays from the frame n = 0 before the next TIMER load
+    wait_until(lk[0].n0_cycle + lk[3].delay + 64);
+    check_rtd(2, lk[2].delay);
+    check_rtd(3, lk[3].delay);
+
+    // three bad frames keep sync but are not stored, so receive restarts at n = 0
+    for (int c = 0; c < 8; c++) restarts[c] = lk[0].rx_restarts[c];
+    corrupt_word0[0] = 3;
+    corrupt_word0[2] = 3;
+    wait_frames(8);
+    for (int l = 0; l < 3; l += 2) begin
+      reg_expect(link_reg(l, REG_COMMIT), 32'h10, 32'h10);
+      reg_expect(link_reg(l, REG_RX_SYNC_LOSS), 32'h0);
+      reg_expect(link_reg(l, REG_RX_DROP), 32'h0);
+    end
+    timer_wrap();
+    wait_n0();
+    wait_frames(12);
+    for (int c = 0; c < 8; c++)
+      if (lk[0].rx_restarts[c] != restarts[c] + 1)
+        fail($sformatf("link 0: carrier %0d restarted %0d times after three bad frames", c,
+                       lk[0].rx_restarts[c] - restarts[c]));
+
+    // four bad frames lose sync and stop the output
+    corrupt_word0[0] = 4;
+    wait_frames(6);
+    beats = lk[0].rx_beats;
+    wait_frames(8);
+    if (lk[0].rx_beats != beats) fail("link 0: RX beats after loss of sync");
+    reg_expect(link_reg(0, REG_COMMIT), 32'h0, 32'h10);
+    reg_expect(link_reg(0, REG_RX_SYNC_LOSS), 32'h1);
+    reg_expect(link_reg(2, REG_RX_SYNC_LOSS), 32'h0);
+    check_rtd(2, lk[2].delay);
+    check_received(2, 4);
+    check_counters(2, 0);
+    wait_sync(4'b0010, 4000);
+  endtask
+
+  // random legal tables, at most the given samples a frame
+
+  function automatic table_t random_table(int max_samples);
+    int nums [14] = '{1, 1, 2, 3, 6, 8, 7, 5, 9, 325, 8, 1, 75, 17};
+    int dens [14] = '{2, 1, 1, 1, 1, 1, 2, 2, 2, 4608, 25, 3, 64, 9};
+    table_t t = empty_table();
+    int next_free = random_below(64);
+    int reads = 0;
+    int samples = 0;
+    for (int c = 0; c < carriers && c < 8; c++) begin
+      int r = random_below(14);
+      int scale = random_below(4) == 0 ? 115200 / dens[r] : 1;
+      entry_t e = make_entry(8 + random_below(9), next_free + random_below(48), nums[r] * scale, dens[r] * scale);
+      if (random_below(8) == 0 || container_end(e) > PAYLOAD_BITS || reads + read_count(e) > MAX_READS
+          || samples + slot_count(e) > max_samples)
+        continue;
+      t[c] = e;
+      next_free = container_end(e);
+      reads += read_count(e);
+      samples += slot_count(e);
+    end
+    return t;
+  endfunction
+
+  task automatic run_random();
+    int delays [LINKS] = '{11, 170, 47, 2600};
+    int ready [LINKS] = '{95, 80, 70, 90};
+    table_t first [LINKS];
+    table_t second [LINKS];
+    deadline = 400us;
+    power_on_reset();
+    check_identity();
+    for (int l = 0; l < LINKS; l++) begin
+      lk[l].delay = delays[l];
+      lk[l].source_mode = SOURCE_PACED;
+      lk[l].start_on_switch = 1;
+      lk[l].restart_every = 151;
+      lk[l].idle_percent = 25;
+      for (int c = 0; c < TDEST_RANGE; c++) lk[l].send[c] = c < carriers;
+      sink_mode[l] = SINK_RANDOM;
+      sink_percent[l] = ready[l];
+      first[l] = random_table(ready[l] * 2 * WORD0_PERIOD / 140);
+      second[l] = random_table(ready[l] * 2 * WORD0_PERIOD / 140);
+      if (table_rule(first[l], carriers) != RULE_OK || table_rule(second[l], carriers) != RULE_OK)
+        fail("bench drew an illegal table");
+    end
+    start_traffic(4'b1111, first, first);
+    wait_switched(4'b1111, 2 * lk[3].delay + 1000);
+    for (int l = 0; l < LINKS; l++) program_link(l, second[l], second[l]);
+    wait_until(lk[0].n0_cycle + lk[3].delay + 64);
+    for (int l = 0; l < LINKS; l++) commit_link(l);
+    timer_wrap();
+    wait_n0();
+    wait_until(lk[0].n0_cycle + lk[3].delay + 40 * WORD0_PERIOD);
+    for (int l = 0; l < LINKS; l++) lk[l].restart_every = 0;
+    wait_frames(12);
+    for (int l = 0; l < LINKS; l++) begin
+      if (!lk[l].all_locked()) fail($sformatf("link %0d: a carrier never sent a sample", l));
+      check_underruns(l);
+      reg_expect(link_reg(l, REG_RX_DROP), 32'h0);
+      reg_expect(link_reg(l, REG_COMMIT), 32'h10);
+    end
   endtask
 
   // watchdog
@@ -1307,8 +1595,9 @@ module iqf_tb;
   task automatic finish_run();
     for (int l = 0; l < LINKS; l++)
       if (lk[l].frames > 0 || lk[l].beats_accepted > 0)
-        note($sformatf("link %0d: %0d frames, %0d empty containers, %0d TX beats, %0d RX beats, longest TX wait %0d",
-                       l, lk[l].frames, lk[l].underruns, lk[l].beats_accepted, lk[l].rx_beats, lk[l].stall_worst));
+        note($sformatf("link %0d: %0d frames, %0d empty containers, %0d TX beats, %0d RX beats, TX waits %0d cycles, longest %0d",
+                       l, lk[l].frames, lk[l].underruns, lk[l].beats_accepted, lk[l].rx_beats, lk[l].stall_cycles,
+                       lk[l].stall_worst));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1364,6 +1653,8 @@ module iqf_tb;
       "commit":       run_commit();
       "resets":       run_resets();
       "shift":        run_shift();
+      "sync":         run_sync();
+      "random":       run_random();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

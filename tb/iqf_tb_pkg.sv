@@ -11,6 +11,12 @@ package iqf_tb_pkg;
   // keeps every commit at least this far ahead of that frame's word 0
   localparam int COMMIT_MARGIN = 96;
 
+  // a sample that entered the TX port this long before word 0 of a frame is in
+  // its ring when the scheduler looks, 15 cycles ahead of the strobe; a clear
+  // from then until the last read of the frame leaves the count open
+  localparam int RING_SURE = 61;
+  localparam int RING_OPEN_AFTER = 16;
+
   typedef enum int { SOURCE_OFF, SOURCE_ROUND_ROBIN, SOURCE_PACED } source_mode_t;
 
   typedef struct {
@@ -81,6 +87,8 @@ package iqf_tb_pkg;
     longint pace_start[TDEST_RANGE];
     longint pace_count[TDEST_RANGE];
     int     pace_ahead;
+    int     restart_every;
+    int     idle_percent;
     int     rotation;
     bit          beat_valid;
     logic [63:0] beat_data;
@@ -89,10 +97,13 @@ package iqf_tb_pkg;
     int     stall;
     int     stall_limit;
     int     stall_worst;
+    longint stall_cycles;
     longint beats_accepted;
 
     logic [31:0] sent[TDEST_RANGE][$];
+    longint      sent_cycle[TDEST_RANGE][$];
     longint      tuser_at[TDEST_RANGE][$];
+    longint      tuser_cycle[TDEST_RANGE][$];
 
     // tables: register copy, committed copy, active copies
     entry_t cfg_tx[TDEST_RANGE];
@@ -159,6 +170,8 @@ package iqf_tb_pkg;
       source_mode = SOURCE_OFF;
       start_on_switch = 0;
       pace_ahead = 12;
+      restart_every = 0;
+      idle_percent = 0;
       rotation = TDEST_RANGE - 1;
       beat_valid = 0;
       beat_data = '0;
@@ -167,6 +180,7 @@ package iqf_tb_pkg;
       stall = 0;
       stall_limit = 48;
       stall_worst = 0;
+      stall_cycles = 0;
       beats_accepted = 0;
       commit_open = 0;
       commit_cycle = 0;
@@ -272,20 +286,27 @@ package iqf_tb_pkg;
       if (beat_valid) begin
         if (tready === 1'b1) begin
           int d = beat_dest;
-          if (beat_user) tuser_at[d].push_back(sent[d].size());
+          if (beat_user) begin
+            tuser_at[d].push_back(sent[d].size());
+            tuser_cycle[d].push_back(t);
+          end
           sent[d].push_back(beat_data[31:0]);
           sent[d].push_back(beat_data[63:32]);
+          sent_cycle[d].push_back(t);
+          sent_cycle[d].push_back(t);
           beats_accepted++;
           beat_valid = 0;
           stall = 0;
         end else begin
           stall++;
+          stall_cycles++;
           if (stall > stall_worst) stall_worst = stall;
           if (stall == stall_limit)
             fail($sformatf("%s: TX port held a beat for carrier %0d for %0d cycles", name(), beat_dest, stall));
         end
       end
       if (beat_valid || source_mode == SOURCE_OFF) return;
+      if (idle_percent > 0 && random_below(100) < idle_percent) return;
       for (int i = 1; i <= TDEST_RANGE; i++) begin
         int d = (rotation + i) % TDEST_RANGE;
         if (eligible(d, t)) begin
@@ -293,7 +314,7 @@ package iqf_tb_pkg;
           beat_valid = 1;
           beat_dest = 4'(d);
           beat_data = {random_sample(), random_sample()};
-          beat_user = first_beat[d];
+          beat_user = first_beat[d] || (restart_every > 0 && random_below(restart_every) == 0);
           first_beat[d] = 0;
           pace_count[d] += 2;
           break;
@@ -376,8 +397,8 @@ package iqf_tb_pkg;
     function void tx_word(longint t, longint e, logic [63:0] data, logic [7:0] k);
       int w;
       if (e < FIRST_WORD0_EDGE) begin
-        if (k === 8'h01)
-          fail($sformatf("%s: K flag at edge %0d, before the first word 0", name(), e));
+        if (data !== 64'h0 || k !== 8'h00)
+          fail($sformatf("%s: link_tx is %h, K %h after edge %0d, before the first word 0", name(), data, k, e));
         return;
       end
       w = int'((e - FIRST_WORD0_EDGE) % WORD0_PERIOD);
@@ -449,6 +470,20 @@ package iqf_tb_pkg;
       return 1;
     endfunction
 
+    // whether the ring can have held fewer than k samples when the scheduler looked
+    function bit empty_allowed(int c, int k, longint word0_cycle);
+      longint sure = word0_cycle - RING_SURE;
+      longint first = cursor[c];
+      int present = 0;
+      for (int i = 0; i < tuser_at[c].size(); i++) begin
+        if (tuser_at[c][i] < cursor[c]) continue;
+        if (tuser_cycle[c][i] > sure && tuser_cycle[c][i] <= word0_cycle + RING_OPEN_AFTER) return 1;
+        if (tuser_cycle[c][i] <= sure && tuser_at[c][i] > first) first = tuser_at[c][i];
+      end
+      for (longint i = first; i < sent[c].size() && sent_cycle[c][i] <= sure && present < k; i++) present++;
+      return present < k;
+    endfunction
+
     // first sent sample of a container, or -1
     function longint find_container(int c, logic [31:0] got[8], int k, int width);
       if (locked[c]) begin
@@ -506,6 +541,9 @@ package iqf_tb_pkg;
           carrier_underruns[c]++;
           if (strict[c])
             fail($sformatf("%s: carrier %0d sent empty in frame n = %0d", name(), c, n));
+          else if (locked[c] && !empty_allowed(c, k, frame_cycle))
+            fail($sformatf("%s: carrier %0d sent empty in frame n = %0d with %0d samples in its ring since cycle %0d",
+                           name(), c, n, k, frame_cycle - RING_SURE));
           add_block(c, k, t, 0, samples);
           continue;
         end
