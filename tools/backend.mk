@@ -1,4 +1,5 @@
-# clock tree, routing and finish of the partition (laypnr), its GDS (klayout) and its routed views
+# clock tree, routing and finish of the partition and the top (laypnr), their GDS (klayout) and the
+# partition's routed views
 KLAYOUT ?= klayout
 BACKEND_BUILD ?= $(BUILD)/iqf_link
 BACKEND_STAGES := cts global_route detail_route finish
@@ -70,5 +71,48 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call routed_view,$(corner))))
 $(BACKEND_BUILD)/routed/iqf_link.lef: $(BACKEND_BUILD)/routed/iqf_link_slow.lib ;
 
-.PHONY: route
-route: $(BACKEND_BUILD)/final.gds $(BACKEND_BUILD)/final.v $(ROUTED_VIEWS)
+# the top is placed and routed against the routed partition's views
+TOP_BUILD := $(BUILD)/iqf_top
+TOP_VIEWS := $(BACKEND_BUILD)/routed/iqf_link.lef $(BACKEND_BUILD)/routed/iqf_link_slow.lib $(BACKEND_BUILD)/routed/iqf_link_fast.lib
+TOP_COMMON := flow/iqf_top/settings.tcl flow/iqf_top/settings_backend.tcl flow/iqf_top/regions.tcl $(LAYOUT_COMMON) $(TOP_VIEWS)
+top_env = LAYOUT_BUILD=$(TOP_BUILD) LAYOUT_NETLIST=$(SYNTH_NETLIST_iqf_top) LAYOUT_SDC=$(LAYOUT_SDC_iqf_top) \
+  LAYOUT_PARTITION=$(BACKEND_BUILD)
+
+$(TOP_BUILD)/partition_views.stamp: $(TOP_VIEWS) FORCE
+	$(call stamp,$(TOP_VIEWS),routed views)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/partition_views.stamp
+
+# The partition's abstract states no gate area at its inputs (ANT-9312): the top puts a diode beside each.
+# A constant partition output has no arc in its view (STA-9716).
+TOP_ALLOW := $(BACKEND_ALLOW) ANT-9312 STA-9716
+
+define top_stage
+$(TOP_BUILD)/$(1).stamp: $(TOP_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb FORCE
+	$$(call stamp,$(TOP_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb flow/iqf_top/$(1).tcl $(TOP_COMMON) $(wildcard flow/sdc/iqf_top_*.sdc),$(LAYPNR_VERSION) $(LAYOUT_SDC_iqf_top) $(BACKEND_CHECKS_$(1)) $(TOP_ALLOW))
+
+$(TOP_BUILD)/$(BACKEND_OUTPUT_$(1)): $(TOP_BUILD)/$(1).stamp
+	$(top_env) LAYOUT_STAGE=flow/iqf_top/$(1).tcl LAYOUT_CHECKS="$(BACKEND_CHECKS_$(1))" \
+	  $(LAYPNR) --no-guess $(addprefix --allow ,$(TOP_ALLOW)) -exit tools/layout_stage.tcl > $(TOP_BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }
+	tail -1 $(TOP_BUILD)/$(1).log | grep -q 'The run ends: pass' || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }
+	touch $$@
+endef
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call top_stage,$(stage))))
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
+
+# the top's GDS takes each partition's own GDS in place of its abstract
+TOP_GDS_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(BACKEND_BUILD)/routed/iqf_link.lef
+TOP_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(BACKEND_BUILD)/final.gds scripts/merge_gds.py $(GDS_TECH) $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd layout_def=$< -rd gds_out=$@ \
+	  -rd technology_file=$(word 1,$(GDS_TECH)) -rd layer_file=$(word 2,$(GDS_TECH)) \
+	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_files="$(TOP_GDS_CELLS)" -rd block_files=$(BACKEND_BUILD)/final.gds \
+	  > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; rm -f $@; exit 1; }
+	grep -q '^merge_gds: iqf_top' $(TOP_BUILD)/gds.log || { tail -20 $(TOP_BUILD)/gds.log; rm -f $@; exit 1; }
+
+.PHONY: route route-iqf_link route-iqf_top
+route-iqf_link: $(BACKEND_BUILD)/final.gds $(BACKEND_BUILD)/final.v $(ROUTED_VIEWS)
+route-iqf_top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v
+route: route-iqf_link route-iqf_top
