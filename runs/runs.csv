@@ -26,3 +26,13 @@ iqf_link,routed,2026-12-25,4b0b153+,detail_route,,,,0,0,612416,four passes from 
 iqf_link,routed,2026-12-25,4b0b153+,finish,0.00,0.00,0.08,0,0,612416,extracted; worst setup 0.653 ns slow; 2341 hold buffers (4.4%); 53375 fill cells
 iqf_link,signoff_whole,2026-12-25,9709af8+,signoff,0.00,0.00,0.09,0,0,612416,24 checks pass; bench coverage mutants and gatesim fail on the bench's random and resets tests (also on RTL); record has no row
 iqf_link,signoff_quick_routed,2026-12-25,4b0b153+,signoff,0.00,0.00,0.09,0,0,612416,layout and timing checks on build/iqf_link: 8 of 8 pass; setup 0.740 ns; hold 0.087 ns
+iqf_top,route_first,2026-12-25,41d6918+,cts,0.00,0.00,0.11,,n/a,,routed partition views; tree balanced to the views' clock tree path; partition means 0.11-0.21 ns ahead at slow; insertion 2.42 ns and skew 0.32 ns slow; 906 hold buffers (2.1%)
+iqf_top,route_first,2026-12-25,41d6918+,global_route,0.00,0.00,0.12,0,n/a,,8215 gcell edges over the adjusted capacity all within free tracks; 4316 diodes before the repairs (158 later cut off behind repair buffers)
+iqf_top,route_first,2026-12-25,41d6918+,finish,0.00,0.00,0.06,0,0,,extracted slow setup 1.180 fast hold 0.063; insertion 2.46 ns and skew 0.39 ns slow; 1.04 and 0.16 fast
+iqf_top,signoff_quick_first,2026-12-25,41d6918+,signoff,-1.32,-5.16,-0.83,0,0,591060,electrical fails port_buffers (620 ports); shift hold -0.835 slow (46 ends: register clock tree 1.1 ns ahead of the core clock's); shift setup -1.32 slow scan_in[0-3] to u_link0
+iqf_top,port_buffers_one_round,2026-12-25,011b799+,global_route,-0.49,-0.49,0.11,0,n/a,,sg13g2_buf_4 at 1267 ports; one repair round left load_slew3842 driving 0.648 pF; a second round +0.740
+iqf_top,signoff_quick_buffered,2026-12-25,011b799+,signoff,-1.81,-7.11,0.05,0,0,605295,electrical passes; shift hold +0.137 slow +0.055 fast; only shift setup -1.81 slow scan_in[0-3] to u_link0 (budget counted from the top's mean)
+iqf_top,routed,2026-12-25,011b799+,cts,0.00,0.00,0.11,,n/a,573799,trim buffers at the four clk pins; 2 delay cells ahead of the register clock's tree; insertion 2.46 ns and skew 0.25 ns slow; 878 hold buffers (1.8%)
+iqf_top,routed,2026-12-25,011b799+,global_route,0.00,0.00,0.02,0,n/a,600661,two repair rounds; diodes after the repairs on all 4316 partition inputs; 112 antenna nets bridged
+iqf_top,routed,2026-12-25,011b799+,detail_route,,,,0,0,600661,five passes from 11225 markers; 314 antenna jumpers; 3529684 um of wire and 1266 um on TopMetal2
+iqf_top,routed,2026-12-25,011b799+,finish,0.00,0.00,0.05,0,0,600661,extracted slow setup 0.810 hold 0.218 and fast hold 0.049; insertion 2.46 ns and skew 0.36 ns slow; 1.03 and 0.14 fast; 48082 fill cells

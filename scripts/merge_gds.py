@@ -29,8 +29,50 @@ def cell_names(path):
     return {cell.name for cell in library.each_cell()}
 
 
-def main(def_path, gds_path, tech_path, layers_path, lefs, cells):
-    for path in [def_path, tech_path, layers_path] + lefs + cells:
+# A hardened block's own GDS takes the place of its abstract. Its cells that share a name with one already
+# in the layout (the kit's cells) must be the same, and are taken once.
+def drawn_layers(cell):
+    layers = {}
+    for index in cell.layout().layer_indexes():
+        info = cell.layout().get_info(index)
+        layers.setdefault((info.layer, info.datatype), pya.Region()).insert(cell.begin_shapes_rec(index))
+    return layers
+
+
+def same_cell(one, other):
+    mine, theirs = drawn_layers(one), drawn_layers(other)
+    return all((mine.get(key, pya.Region()) ^ theirs.get(key, pya.Region())).is_empty() for key in {*mine, *theirs})
+
+
+def merge_block(layout, path):
+    block = pya.Layout()
+    block.read(path)
+    if abs(block.dbu - layout.dbu) > 1e-9:
+        raise RuntimeError(f"merge_gds: {path} has a database unit of {block.dbu}, the layout {layout.dbu}")
+    name = block.top_cell().name
+    if not layout.has_cell(name):
+        raise RuntimeError(f"merge_gds: the layout places no {name}")
+    clashes = [cell.name for cell in block.each_cell()
+               if cell.name != name and layout.has_cell(cell.name) and not same_cell(layout.cell(cell.name), cell)]
+    if clashes:
+        raise RuntimeError(f"merge_gds: {path} draws {len(clashes)} cells unlike the layout's: {' '.join(clashes[:8])}")
+
+    abstract = layout.cell(name)
+    abstract.name = f"{name}_abstract"
+    options = pya.LoadLayoutOptions()
+    options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(path, options)
+    drawn = layout.cell(name)
+    for parent in list(abstract.each_parent_cell()):
+        for instance in list(layout.cell(parent).each_inst()):
+            if instance.cell_index == abstract.cell_index():
+                instance.cell_index = drawn.cell_index()
+    abstract.delete()
+    return name
+
+
+def main(def_path, gds_path, tech_path, layers_path, lefs, cells, blocks):
+    for path in [def_path, tech_path, layers_path] + lefs + cells + blocks:
         if not os.path.isfile(path):
             raise RuntimeError(f"merge_gds: {path} is missing")
 
@@ -44,9 +86,10 @@ def main(def_path, gds_path, tech_path, layers_path, lefs, cells):
     layout = pya.Layout()
     layout.read(def_path, options)
     top = layout.top_cell()
+    merged = [merge_block(layout, path) for path in blocks]
 
     # each placed cell takes its drawn layout, never the outline of its LEF
-    drawn = set().union(*(cell_names(path) for path in cells))
+    drawn = set().union(*(cell_names(path) for path in cells), merged)
     placed = {layout.cell(index).name for index in top.each_child_cell()}
     undrawn = sorted(name for name in placed if name not in drawn and not name.startswith("VIA"))
     if undrawn:
@@ -56,4 +99,5 @@ def main(def_path, gds_path, tech_path, layers_path, lefs, cells):
     print(f"merge_gds: {top.name}, {len(placed)} placed cells, written to {gds_path}")
 
 
-main(layout_def, gds_out, technology_file, layer_file, lef_files.split(), cell_files.split())
+main(layout_def, gds_out, technology_file, layer_file, lef_files.split(), cell_files.split(),
+     globals().get("block_files", "").split())

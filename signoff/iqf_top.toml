@@ -22,11 +22,12 @@ sdc = ["flow/sdc/iqf_top_capture.sdc"]
 name = "shift"
 sdc = ["flow/sdc/iqf_top_shift.sdc"]
 
+# the routed partition's views, whose clock pin carries the latency of its tree
 [[macro]]
 name = "iqf_link"
-lef = "$build/iqf_link/iqf_link.lef"
+lef = "$build/iqf_link/routed/iqf_link.lef"
 gds = "$build/iqf_link/final.gds"
-lib = { slow = "$build/iqf_link/iqf_link_slow.lib", typical = "$build/iqf_link/iqf_link_typ.lib", fast = "$build/iqf_link/iqf_link_fast.lib" }
+lib = { slow = "$build/iqf_link/routed/iqf_link_slow.lib", typical = "$build/iqf_link/routed/iqf_link_typ.lib", fast = "$build/iqf_link/routed/iqf_link_fast.lib" }
 
 # shift ports: each group's drive and strobe after clk_test at the port, less the top group's latency
 [[timing.port]]

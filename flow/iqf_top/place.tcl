@@ -6,6 +6,21 @@ open_stage scan_stitch
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# each port buffer at the core's edge level with its pin, where legalization keeps it
+proc set_port_buffers_beside_pins {port_buffers} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach {port cell} $port_buffers {
+    set pin [[$block findBTerm $port] getBBox]
+    set inst [sta::sta_to_db_inst $cell]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+  }
+}
+
 # trees of the core reset and of scan_en, whose synthesized buffers go first, so that each tree starts at
 # the middle: at the test mux of the reset and at the scan_en port
 set buffers [concat [buffers_above [get_nets -of_objects [get_pins $reset_pin]]] \
@@ -15,6 +30,21 @@ if {[llength $buffers]} {
 }
 build_tree [get_nets $scan_enable_port] scan_tree
 build_tree [get_nets -of_objects [get_pins $reset_pin]] reset_tree
+join_regions
+
+# One buffer at each port beside its pin, so that no port meets logic: the link ports' shift gates and the
+# register port's decode would otherwise face the pins. The trees come first, since they strip the
+# buffers under scan_en, and the buffers keep their size.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set port_buffers {}
+foreach port [get_ports *] {
+  set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]
+  if {[llength $cells] == 1 && [get_property $cells ref_name] eq $port_buffer_cell} {
+    lappend port_buffers [get_full_name $port] $cells
+  }
+}
+set_dont_touch [dict values $port_buffers]
+set_port_buffers_beside_pins $port_buffers
 join_regions
 
 # kit cells that the RTL places by hand (clock muxes, delay line, gates) stay as written
@@ -31,6 +61,7 @@ join_regions
 # the placer's own repairs would add cells outside every region, which it refuses
 global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $place_density \
   -random_seed $place_seed
+set_port_buffers_beside_pins $port_buffers
 estimate_parasitics -placement
 repair_design
 join_regions
@@ -41,6 +72,18 @@ repair_timing -setup
 join_regions
 detailed_placement
 check_placement -verbose
+
+# port buffers beside their pins
+set block [ord::get_db_block]
+set farthest 0.0
+foreach {port cell} $port_buffers {
+  set pin [[$block findBTerm $port] getBBox]
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  set away [expr {max([$pin xMin] - [$box xMax], [$box xMin] - [$pin xMax], 0) +
+    max([$pin yMin] - [$box yMax], [$box yMin] - [$pin yMax], 0)}]
+  set farthest [expr {max($farthest, $away / double([$block getDbUnitsPerMicron]))}]
+}
+puts [format "ports: %d buffers, the farthest %.1f um from its pin" [expr {[llength $port_buffers] / 2}] $farthest]
 
 estimate_parasitics -placement
 report_stage_timing place

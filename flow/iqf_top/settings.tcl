@@ -6,7 +6,8 @@ set build_dir [setting LAYOUT_BUILD build/iqf_top]
 set netlist [setting LAYOUT_NETLIST $build_dir/synth.v]
 set sdc_file [setting LAYOUT_SDC flow/sdc/iqf_top_layout.sdc]
 set partition iqf_link
-set partition_dir [setting LAYOUT_PARTITION build/iqf_link]
+# the routed partition's views, whose clock pin carries the latency of its tree
+set partition_dir [setting LAYOUT_PARTITION build/iqf_link]/routed
 set extra_lefs [list $partition_dir/$partition.lef]
 set extra_libs [list $partition_dir/${partition}_slow.lib]
 set thread_count 4
@@ -68,6 +69,7 @@ set sync_first_stage {*stage1*}
 # placement; the regions of links 1 and 2 and of the middle fill to 56% after repair, more than the strip
 set place_density 0.65
 set place_seed 1
+set port_buffer_cell sg13g2_buf_4
 set middle_density 0.5
 
 # trees of the core reset, found at a partition's pin, and of scan_en
