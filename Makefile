@@ -42,6 +42,7 @@ define stamp
 endef
 
 include tools/synth.mk
+include tools/sim.mk
 ifneq ($(wildcard tools/layout.mk),)
 include tools/layout.mk
 include tools/ci.mk
@@ -82,18 +83,22 @@ signoff:
 # continuous integration
 CI := $(BUILD)/ci
 
+# the benches and their mutants; items on the pending lists leave the verdict open, not failed
+CI_CHECKS := lock,design,bench,mutants
+
 $(CI)/%.bench: FORCE
 	@mkdir -p $(CI)
-	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench --out $(CI)/$* > $(CI)/$*.log 2>&1 || { tail -40 $(CI)/$*.log; exit 1; }
+	$(SIGNOFF_RUN) signoff/$*.toml --only $(CI_CHECKS) --out $(CI)/$* > $(CI)/$*.log 2>&1 || { tail -40 $(CI)/$*.log; exit 1; }
 	tail -1 $(CI)/$*.log > $@
 
 ci:
-	$(MAKE) -k -j4 $(CI)/iqf_link.bench $(CI)/iqf_top.bench ci-flow ci-top
+	$(MAKE) -k -j4 $(CI)/iqf_link.bench $(CI)/iqf_top.bench ci-flow ci-top sim
+	@cat $(CI)/iqf_link.bench $(CI)/iqf_top.bench
 
 .PHONY: ci-flow ci-top
 ifneq ($(wildcard tools/layout.mk),)
 ci-flow: $(BUILD)/iqf_link/placed_check.pass $(BUILD)/iqf_link/placed_check_negative.pass equiv-placed \
-  $(BUILD)/iqf_link/early.pass $(BUILD)/iqf_link/check.pass
+  $(BUILD)/iqf_link/early.pass $(BUILD)/iqf_link/check.pass check-negative-iqf_link
 endif
 ci-top: $(BUILD)/iqf_top/early.pass
 
