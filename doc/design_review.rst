@@ -71,7 +71,8 @@ First review
      - The gate that ``scan_en`` forces sits in the top, the last cell before
        each partition input and the first after each output; partition views
        are written with ``scan_en`` free.
-     - top shift hold at both corners; flat shift timing (not run yet)
+     - top shift hold at both corners (the top's whole run is open); flat
+       shift timing (not built yet)
    * - R7
      - A register reset alone made the core see a phantom request, a reset
        during the core's sample wrote mixed bits, and a quick access after
@@ -95,7 +96,8 @@ First review
      - TopMetal2 straps drawn north to south over the partitions' TopMetal1
        straps, tied to the taps by TopMetal1 bars, at most 30 um wide with the
        TM2.bR spacing.
-     - sign-off ``grid`` and ``ir`` at both levels (not run yet)
+     - sign-off ``grid`` and ``ir``: the partition passes (0.11% drop,
+       ``runs/link_routed.rst``); the top's whole run is open
    * - R10
      - Both baseband ports run at 100% at the design point, RX cannot stall the
        store, and one full TX ring could block the shared port.
@@ -122,7 +124,8 @@ First review
      - SRAM clock to ``DOUT`` and hold into ``DIN`` were best-case figures.
      - minor
      - Every ``DOUT`` bit registered at the pin; hold repair at both corners.
-     - sign-off slack at both corners (not run yet)
+     - sign-off ``slack`` at both corners: the routed partition passes
+       (``runs/link_routed.rst``); the top is open
    * - R14
      - Every basic frame carries 1,920 payload bits by format, so the
        throughput figure could not fail.
@@ -197,3 +200,25 @@ These cases were found by reading the plan after the first review.
        refused while a commit is pending; pending clears after both
        directions.
      - ``test=commit``
+
+Open cases
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Receive arms its switch at the commit and switches at the next received
+       slot with ``n = 0``. A frame ``n = 0`` sent with the old table less than
+       one loop delay before the commit still arrives after it, so receive
+       would switch a stuffing cycle before transmit.
+     - serious
+     - open: arm the receive switch at the transmit switch instead of the
+       commit, which holds for loops shorter than the 30 ms cycle
+     - not yet; the bench commits only when no ``n = 0`` frame is in flight
