@@ -36,3 +36,10 @@ iqf_top,routed,2026-12-25,011b799+,cts,0.00,0.00,0.11,,n/a,573799,trim buffers a
 iqf_top,routed,2026-12-25,011b799+,global_route,0.00,0.00,0.02,0,n/a,600661,two repair rounds; diodes after the repairs on all 4316 partition inputs; 112 antenna nets bridged
 iqf_top,routed,2026-12-25,011b799+,detail_route,,,,0,0,600661,five passes from 11225 markers; 314 antenna jumpers; 3529684 um of wire and 1266 um on TopMetal2
 iqf_top,routed,2026-12-25,011b799+,finish,0.00,0.00,0.05,0,0,600661,extracted slow setup 0.810 hold 0.218 and fast hold 0.049; insertion 2.46 ns and skew 0.36 ns slow; 1.03 and 0.14 fast; 48082 fill cells
+iqf_top,signoff_whole,2026-12-25,011b799+,signoff,-1.56,-6.13,0.05,0,0,600661,layout before the well clearance; 23 checks pass; fail: shift setup slow (link0 scan_in budget); crossings other/* matches nothing; lvs (partition GDS not signed off); drc (extra deck out of memory); coverage and gatesim (bench); levels; record
+iqf_top,drc_wells,2026-12-25,011b799+,signoff,,,,0,0,600661,drc alone: NW.b1 653 NBL.c 525 NBL.d 529 along the partitions' east edges (column cells 0.96 um away); TM2.bR 1 (signal wire beside a strap); lvs passes once the partition's GDS passed drc and lvs
+iqf_top,routed_clearance,2026-12-25,da75001+,cts,0.00,0.00,0.12,,n/a,572469,column cells 3.84 um from the partitions; no trim buffer needed; 2 delay cells; insertion 2.52 ns and skew 0.22 ns slow; 712 hold buffers (1.5%)
+iqf_top,routed_clearance,2026-12-25,da75001+,global_route,0.00,0.00,0.07,0,n/a,611389,two repair rounds from -0.765; 4316 diodes after the repairs; 85 antenna nets
+iqf_top,routed_clearance,2026-12-25,da75001+,detail_route,,,,0,0,611389,signals up to TopMetal1; from 11142 markers to none; 281 antenna jumpers; 3501449 um of wire
+iqf_top,routed_clearance,2026-12-25,da75001+,finish,0.00,0.00,0.10,0,0,611389,extracted slow setup 0.664 hold 0.333 and fast hold 0.101; insertion 2.52 ns and skew 0.29 ns slow; 1.09 and 0.15 fast; 44843 fill cells
+iqf_top,signoff_quick_final,2026-12-25,da75001+,signoff,-1.31,-5.03,0.11,0,0,611389,7 of 8 checks pass; only shift setup slow -1.313 scan_in[0-3] to u_link0 (budget); func setup 0.570 slow; skew 253 ps

@@ -57,10 +57,12 @@ ahead of the top's on average:
    tree: slow top registers 5437, 2.297 to 2.415 ns, mean 2.386, u_link0 clk 0.870 (mean 2.273),
      u_link1 clk 0.776 (mean 2.179), u_link2 clk 0.872 (mean 2.275), u_link3 clk 0.869 (mean 2.272)
 
-One trim buffer at each pin (two at ``u_link1`` on that placement) brought the
-four means to within 0.02 ns of the top's at the tree. Routing moves the pins'
-arrivals by up to 0.1 ns again, since each pin's branch crosses up to 1.7 mm of
-the strip.
+One trim buffer at each pin (two at ``u_link1``) brought the four means to
+within 0.02 ns of the top's on that placement. On the final placement, with
+port buffers and the port column's well clearance, the builder left the pins
+within 0.07 ns of the top's mean and no trim was needed. Routing moves the
+pins' arrivals by up to 0.15 ns again, since each pin's branch crosses up to
+1.7 mm of the strip.
 
 Shift group
 -----------
@@ -91,19 +93,19 @@ delay cells ahead of the register clock's tree close the gap:
      - 0.664
      - 0.176
    * - two delay cells
-     - 1.670
-     - 1.633
-     - 0.714
-     - 0.706
+     - 1.541
+     - 1.657
+     - 0.652
+     - 0.709
 
 The delay cells slow by about as much as the tree's buffers from the fast to
 the slow corner, so one count serves both. The register clock's mean latency in
-``func`` rises from 0.64 to 1.82 ns at the slow corner, which its 20 ns period
+``func`` rises from 0.64 to 1.90 ns at the slow corner, which its 20 ns period
 and the register port's budgets, counted from that mean, absorb.
 
 With the delay cells in place, the five groups' mean clock arrivals in
-``shift`` follow each other by 3.61 to 3.80 ns at the fast corner and by 8.33
-to 8.78 ns at the slow one, in the order link 0, link 1, top, link 2, link 3.
+``shift`` follow each other by 3.54 to 3.84 ns at the fast corner and by 8.16
+to 8.90 ns at the slow one, in the order link 0, link 1, top, link 2, link 3.
 
 The layout constraints leave ``scan_en`` free, and through the muxes' selects
 it reaches every register's clock, the reference pin of its own input delay
@@ -132,26 +134,27 @@ Figures
      - 0.388
      - 1.042
      - 0.161
-   * - trims and delay cells, tree repaired
-     - 2.457
-     - 0.249
-     - 1.156
-     - 0.201
-   * - global routes
-     - 2.342
-     - 0.315
-     - 1.006
-     - 0.152
-   * - extracted
-     - 2.459
-     - 0.359
-     - 1.029
-     - 0.142
+   * - final, tree repaired
+     - 2.519
+     - 0.218
+     - 1.147
+     - 0.106
+   * - final, global routes
+     - 2.508
+     - 0.376
+     - 1.135
+     - 0.229
+   * - final, extracted
+     - 2.520
+     - 0.289
+     - 1.087
+     - 0.148
 
 Both stay within 5.1 ns and 0.8 ns. On the extracted layout the top's
-registers run from 2.100 to 2.459 ns at the slow corner (mean 2.241) and the
-partitions' means from 2.271 to 2.333 ns. Sign-off reads 256 ps of clock skew,
-124 ps of port skew and 102 ps of clock slew at the top's own registers.
+registers run from 2.231 to 2.450 ns at the slow corner (mean 2.331) and the
+partitions' means from 2.310 to 2.464 ns. Sign-off reads 253 ps of clock skew,
+99 ps of port skew and 103 ps of clock slew at the top's own registers, and
+0.367 and 0.114 ns of hold in ``shift`` at the slow and fast corners.
 
-Hold repair added 878 buffers at the tree (10,504 um2, 1.8% of the cell area)
-and 990 after global routing (11,505 um2, 1.9%).
+Hold repair added 712 buffers at the tree (8,600 um2, 1.5% of the cell area)
+and 1,235 after global routing (13,136 um2, 2.2%).

@@ -28,7 +28,7 @@ set top_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk_core] 
 set link_mean [lindex [dict get $partition_latency slow] 1]
 foreach link [lsort [get_cells -hier -filter "ref_name == $partition"]] {
   set pin [get_pins [get_full_name $link]/clk]
-  set steps [expr {round(($top_mean - $link_mean - [pin_arrival $pin slow]) / $trim_step)}]
+  set steps [expr {max(0, round(($top_mean - $link_mean - [pin_arrival $pin slow]) / $trim_step))}]
   for {set step 0} {$step < $steps} {incr step} {
     set name [get_full_name $link]_clk_trim
     set_dont_touch [insert_buffer -buffer_cell $trim_cell -load_pins [list $pin] -buffer_name $name -net_name $name]

@@ -21,6 +21,21 @@ proc set_port_buffers_beside_pins {port_buffers} {
   }
 }
 
+# The decks take the wells of the partitions' edge cells and those of the port column's cells for different
+# nets, since only the top metals join their supplies, and ask 3.2 um of p-well between them. A blockage
+# keeps the column's cells that far from the partitions.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set partition_edge 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set partition_edge [expr {max($partition_edge, [[$inst getBBox] xMax])}]
+  }
+}
+set partition_edge [expr {$partition_edge / 1e3}]
+create_blockage -region [list $partition_edge [expr {[$core yMin] / 1e3}] \
+  [expr {$partition_edge + $column_well_clearance}] [expr {[$core yMax] / 1e3}]]
+
 # trees of the core reset and of scan_en, whose synthesized buffers go first, so that each tree starts at
 # the middle: at the test mux of the reset and at the scan_en port
 set buffers [concat [buffers_above [get_nets -of_objects [get_pins $reset_pin]]] \

@@ -70,6 +70,8 @@ set sync_first_stage {*stage1*}
 set place_density 0.65
 set place_seed 1
 set port_buffer_cell sg13g2_buf_4
+# the port column's cells stay this far from the partitions' edge, for the spacing of wells (NW.b1, NBL.c)
+set column_well_clearance 3.84
 set middle_density 0.5
 
 # trees of the core reset, found at a partition's pin, and of scan_en

@@ -36,8 +36,12 @@ set setup_margin 0.05
 set hold_margin 0.12
 set hold_area_limit 0.10
 
+# Signals stop at TopMetal1: the router does not know the wide-line spacing of TopMetal2 (TM2.bR), and a
+# signal wire beside a strap broke it.
+set max_routing_layer TopMetal1
+
 # global route
-set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
