@@ -223,8 +223,11 @@ bit is set.
 Transmit switches when the scheduler starts basic frame ``n = 0`` of the next
 stuffing cycle. It copies ``cfg_tx_table`` into its active copy, clears the
 ring of every carrier whose entry changed, and pulses ``stat_tx_switched``.
-Receive switches at the first stored slot with ``n = 0`` after the commit. It
-copies ``cfg_rx_table``, and pulses ``stat_rx_switched``. A link that is out of
+Receive switches at the first stored slot with ``n = 0`` after the transmit
+switch. It copies ``cfg_rx_table``, and pulses ``stat_rx_switched``. Receive is
+armed at the transmit switch and not at the commit, because a frame with
+``n = 0`` sent with the old table can still be in the loop when the commit is
+written. This holds for any loop delay shorter than the stuffing cycle. A link that is out of
 hyperframe sync when transmit switches switches its receive table in the same
 cycle, so a commit finishes on a link that receives nothing. The pending bit
 clears once both directions have switched.
@@ -522,7 +525,9 @@ ends on a synchronizer's first stage.
 Every functional signal between two groups passes a gate in the top that
 ``scan_en`` forces: the last cell before a partition input, the first cell
 after a partition output. No shift exception is then needed. SRAM enables are
-forced off in shift.
+forced off in shift, and so is each ``bb_rx_tvalid`` output, so that the
+baseband sees no beat while the chains shift. The other outputs of the top's
+registers toggle in shift.
 
 Test protocol
 ~~~~~~~~~~~~~

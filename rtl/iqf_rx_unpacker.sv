@@ -112,6 +112,7 @@ module iqf_rx_unpacker #(
   logic [16:0]   cfg_den [NC];
 
   logic          pending_q;
+  logic          armed_q;
   logic [NC-1:0] enable_q;
   logic [19:0]   num_q [NC];
   logic [16:0]   den_q [NC];
@@ -239,7 +240,7 @@ module iqf_rx_unpacker #(
   assign tag_next = have_prev_q && slot_tag == succ_tag;
   assign restart = tag_zero && (waiting_q || !tag_next);
   assign discard = !tag_zero && (waiting_q || !tag_next);
-  assign eval_switch = start && tag_zero && pending_q && !outside_switch;
+  assign eval_switch = start && tag_zero && armed_q && !outside_switch;
   assign rate_load = eval_switch || outside_switch;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,6 +250,18 @@ module iqf_rx_unpacker #(
       pending_q <= 1'b1;
     end else if (rate_load) begin
       pending_q <= 1'b0;
+    end
+  end
+
+  // Receive arms at the transmit switch, not at the commit, because a frame with n = 0 sent with the
+  // old table can still be in the loop when the commit is written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_q <= 1'b0;
+    end else if (rate_load) begin
+      armed_q <= 1'b0;
+    end else if (pending_q && tx_switch) begin
+      armed_q <= 1'b1;
     end
   end
 

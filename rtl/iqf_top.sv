@@ -130,6 +130,7 @@ module iqf_top #(
   logic [3:0]                tx_port_ready;
   logic [3:0][BEAT_BITS-1:0] rx_port_beat;
   logic [3:0]                rx_port_valid;
+  logic [3:0]                bb_rx_valid;
   logic [3:0]                rx_port_ready;
   logic [3:0][63:0]          link_tx_data;
   logic [3:0][7:0]           link_tx_k;
@@ -150,10 +151,10 @@ module iqf_top #(
   assign {bb_rx1_tuser, bb_rx1_tdest, bb_rx1_tdata} = rx_port_beat[1];
   assign {bb_rx2_tuser, bb_rx2_tdest, bb_rx2_tdata} = rx_port_beat[2];
   assign {bb_rx3_tuser, bb_rx3_tdest, bb_rx3_tdata} = rx_port_beat[3];
-  assign bb_rx0_tvalid    = rx_port_valid[0];
-  assign bb_rx1_tvalid    = rx_port_valid[1];
-  assign bb_rx2_tvalid    = rx_port_valid[2];
-  assign bb_rx3_tvalid    = rx_port_valid[3];
+  assign bb_rx0_tvalid    = bb_rx_valid[0];
+  assign bb_rx1_tvalid    = bb_rx_valid[1];
+  assign bb_rx2_tvalid    = bb_rx_valid[2];
+  assign bb_rx3_tvalid    = bb_rx_valid[3];
   assign rx_port_ready    = {bb_rx3_tready, bb_rx2_tready, bb_rx1_tready, bb_rx0_tready};
 
   assign link0_tx_data    = link_tx_data[0];
@@ -473,6 +474,13 @@ module iqf_top #(
       .scan_en (scan_en),
       .a       (p_mgmt_rx_word[l]),
       .y       (mgmt_rx_word[l])
+    );
+
+    // the baseband sees no beat while the chains shift
+    iqf_shift_gate #(.WIDTH(1)) u_gate_bb_rx_valid (
+      .scan_en (scan_en),
+      .a       (rx_port_valid[l]),
+      .y       (bb_rx_valid[l])
     );
 
     iqf_shift_gate #(.WIDTH(STAT_BITS)) u_gate_stat (

@@ -29,37 +29,43 @@ lef = "$build/iqf_link/routed/iqf_link.lef"
 gds = "$build/iqf_link/final.gds"
 lib = { slow = "$build/iqf_link/routed/iqf_link_slow.lib", typical = "$build/iqf_link/routed/iqf_link_typ.lib", fast = "$build/iqf_link/routed/iqf_link_fast.lib" }
 
-# shift ports: each group's drive and strobe after clk_test at the port, less the top group's latency
+# shift ports: each group's drive and strobe after the clk_test edge at the port, within 1 ns
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]",
         "scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]"]
 modes = ["shift"]
-input_ns = [8.5, 22.0]
+against = "pin"
+input_ns = [29.0, 31.0]
 
 [[timing.port]]
 name = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]"]
 modes = ["shift"]
-input_ns = [24.5, 38.0]
+against = "pin"
+input_ns = [45.0, 47.0]
 
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
 modes = ["shift"]
-output_ns = [18.0, 31.5]
+against = "pin"
+output_ns = [9.0, 11.0]
 
 [[timing.port]]
 name = ["scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
 modes = ["shift"]
-output_ns = [13.0, 26.5]
+against = "pin"
+output_ns = [4.0, 6.0]
 
 [[timing.port]]
 name = ["scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"]
 modes = ["shift"]
-output_ns = [4.0, 17.5]
+against = "pin"
+output_ns = [-5.0, -3.0]
 
 [[timing.port]]
 name = ["scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]"]
 modes = ["shift"]
-output_ns = [0.0, 13.5]
+against = "pin"
+output_ns = [-9.0, -7.0]
 
 [[timing.port]]
 name = ["bb_*", "link*", "reg_*"]
@@ -109,11 +115,3 @@ reason = "each domain's synchronized reset, seen by the other through a synchron
 scheme = "qualified"
 from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.answer_data", "u_reg_port.answer_err"]
 reason = "held while the request or acknowledge that loads them passes its synchronizer"
-
-# scan outputs
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func", "capture"]
-reason = "the chains' last flops drive the scan outputs straight, and the tester strobes them only in shift"

@@ -1,35 +1,38 @@
 source [file join [file dirname [info script]] iqf_top_port_groups.sdc]
 set tester [at_mean_arrival clk_test]
 
-# Each group's chains are driven and strobed at the group's own times after clk_test at the port,
-# counted here from the top group's registers. Link 2 and link 3 are driven after the next edge.
+# The tester drives and strobes each group's chains at the group's own times after the clk_test edge at the
+# port, within 1 ns. These budgets therefore count from the port's edge, not from the registers' mean arrival,
+# which moves by a whole stagger step and more from the fast corner to the slow one.
 set early_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                          scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set_input_delay -clock clk_test -min 29.0 $early_in
+set_input_delay -clock clk_test -max 31.0 $early_in
+
+# links 2 and 3 are driven 6 ns after an edge, for the capture at the next one
 set late_in [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay {*}$tester -min 8.5 $early_in
-set_input_delay {*}$tester -max 22.0 $early_in
-set_input_delay {*}$tester -min 24.5 $late_in
-set_input_delay {*}$tester -max 38.0 $late_in
+set_input_delay -clock clk_test -min 45.0 $late_in
+set_input_delay -clock clk_test -max 47.0 $late_in
 
-# links 0 and 1
+# links 0 and 1, strobed 30 ns after the edge
 set out_links01 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$tester -min 18.0 $out_links01
-set_output_delay {*}$tester -max 31.5 $out_links01
+set_output_delay -clock clk_test -min 9.0 $out_links01
+set_output_delay -clock clk_test -max 11.0 $out_links01
 
-# top
+# top, strobed 35 ns after the edge
 set out_top [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_output_delay {*}$tester -min 13.0 $out_top
-set_output_delay {*}$tester -max 26.5 $out_top
+set_output_delay -clock clk_test -min 4.0 $out_top
+set_output_delay -clock clk_test -max 6.0 $out_top
 
-# link 2
+# link 2, strobed 4 ns into the next period
 set out_link2 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay {*}$tester -min 4.0 $out_link2
-set_output_delay {*}$tester -max 17.5 $out_link2
+set_output_delay -clock clk_test -min -5.0 $out_link2
+set_output_delay -clock clk_test -max -3.0 $out_link2
 
-# link 3
+# link 3, strobed 8 ns into the next period
 set out_link3 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay {*}$tester -min 0.0 $out_link3
-set_output_delay {*}$tester -max 13.5 $out_link3
+set_output_delay -clock clk_test -min -9.0 $out_link3
+set_output_delay -clock clk_test -max -7.0 $out_link3
 
 # functional ports, held steady in shift, on the top group's times
 foreach group [list $baseband_in $link_in $register_in] {
