@@ -583,8 +583,10 @@ Floorplan
 
 The outline is a rectangle. The four partitions stack against the east edge,
 link 0 at the north, with plain channels of 20 um between them. A top-level
-column about 15 um wide between each partition and the east edge holds the
-link port buffers, and each link's ports lie within its own partition's span.
+column about 19 um wide between each partition and the east edge holds the
+link port buffers and shift gates on 15 um of rows. The 3.84 um next to the
+partition holds no cells, since the decks take the wells on either side for
+different nets. Each link's ports lie within its own partition's span.
 The top's logic is a strip along the west edge, with each link's baseband
 slices and carrier tables beside that link's partition. The register port, the
 timer and the clock entry lie at the middle of the strip. Baseband and register

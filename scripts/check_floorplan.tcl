@@ -5,7 +5,7 @@ source flow/$level/settings.tcl
 
 set utilization_tolerance 0.03
 set channel_tolerance 0.5
-set column_range {12.0 18.0}
+set column_range {16.0 22.0}
 set max_top_strap_width 30.0
 set wide_strap 5.0
 set wide_spacing 5.0

@@ -28,6 +28,8 @@ name = "iqf_link"
 lef = "$build/iqf_link/routed/iqf_link.lef"
 gds = "$build/iqf_link/final.gds"
 lib = { slow = "$build/iqf_link/routed/iqf_link_slow.lib", typical = "$build/iqf_link/routed/iqf_link_typ.lib", fast = "$build/iqf_link/routed/iqf_link_fast.lib" }
+# the partition's own whole run, which make signoff puts here
+report = "$build/signoff/iqf_link/report.json"
 
 # shift ports: each group's drive and strobe after the clk_test edge at the port, within 1 ns
 [[timing.port]]

@@ -14,7 +14,8 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set utilization_target 0.48
-set placed_area_growth 1.06
+# placement, the tree, and timing and hold repair add 17% to the netlist's area with its scan twins (routed)
+set placed_area_growth 1.17
 set sram_halo 10.0
 set sram_gap 20.0
 set min_band_height 200.0

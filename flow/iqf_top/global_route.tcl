@@ -14,9 +14,9 @@ global_route -congestion_report_file $build_dir/global_route.congestion.rpt
 estimate_parasitics -global_routing
 report_corners global_route routed
 
-# Repairs on the global routes, whose nets are routed again at the end of each round. A second round takes
-# up the slew and load that legalizing and routing the first round's cells left on long nets of the strip.
-foreach round {1 2} {
+# Repairs on the global routes, whose nets are routed again at the end of each round. Later rounds take up
+# the slew and load that legalizing and routing the earlier rounds' cells left on long nets of the strip.
+foreach round {1 2 3} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin

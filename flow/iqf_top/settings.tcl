@@ -17,9 +17,11 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set utilization_target 0.52
-set placed_area_growth 1.09
+# placement, the trees, repair and the partition inputs' diodes add 21% to the netlist's area with scan (routed)
+set placed_area_growth 1.21
 set channel 20.0
-set port_column 15.0
+# 15 um of rows beside the 3.84 um that the wells keep free next to the partitions
+set port_column 19.2
 set edge_margin 40.0
 set min_strip_width 100.0
 set pin_layers_horizontal {Metal3 Metal5}
