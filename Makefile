@@ -51,6 +51,8 @@ place check ci-flow:
 	@echo "the layout rules, tools/layout.mk, are missing"; exit 1
 endif
 
+include mk/layout_checks.mk
+
 synth: $(SYNTH_NETLIST_iqf_link) $(SYNTH_NETLIST_iqf_top)
 
 # constraints and taps of both levels before routing; the top's paths into the partition are

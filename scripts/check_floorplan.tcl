@@ -88,10 +88,12 @@ foreach inst [std_cells] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# the tree and the repairs after placement bring the routed layout up to the target
+set placed_target [expr {$utilization_target / $routing_growth}]
 set utilization [expr {$cell_area / $rows_area}]
-set figures [format "%.1f%% (%.0f um2 of cells over %.0f um2), target %.0f%% +- %.0f" \
-  [expr {100 * $utilization}] $cell_area $rows_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+set figures [format "%.1f%% (%.0f um2 of cells over %.0f um2), placed target %.1f%% +- %.0f" \
+  [expr {100 * $utilization}] $cell_area $rows_area [expr {100 * $placed_target}] [expr {100 * $utilization_tolerance}]]
+if {abs($utilization - $placed_target) > $utilization_tolerance} {
   fail "utilization $figures"
 } else {
   pass "utilization $figures"

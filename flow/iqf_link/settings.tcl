@@ -14,8 +14,11 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set utilization_target 0.48
-# placement, the tree, and timing and hold repair add 17% to the netlist's area with its scan twins (routed)
-set placed_area_growth 1.17
+# Placement adds 6% to the netlist's area with its scan twins, and the tree and repairs after it 10.4%
+# more (routed results). The outline holds the routed layout at the target.
+set placement_growth 1.06
+set routing_growth 1.104
+set placed_area_growth [expr {$placement_growth * $routing_growth}]
 set sram_halo 10.0
 set sram_gap 20.0
 set min_band_height 200.0

@@ -17,8 +17,11 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set utilization_target 0.52
-# placement, the trees, repair and the partition inputs' diodes add 21% to the netlist's area with scan (routed)
-set placed_area_growth 1.21
+# Placement adds 9% to the netlist's area with its scan twins, and the trees, repairs and the partition
+# inputs' diodes after it 11% more (routed results). The outline holds the routed layout at the target.
+set placement_growth 1.09
+set routing_growth 1.11
+set placed_area_growth [expr {$placement_growth * $routing_growth}]
 set channel 20.0
 # 15 um of rows beside the 3.84 um that the wells keep free next to the partitions
 set port_column 19.2
