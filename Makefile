@@ -1,6 +1,7 @@
 BUILD := build
 PYTHON ?= python3
 THREADS ?= 4
+SIGNOFF_JOBS ?= 8
 export PDK_ROOT ?= /opt/pdk
 
 LEVELS := iqf_link iqf_top
@@ -43,6 +44,7 @@ endef
 
 include tools/synth.mk
 include tools/sim.mk
+include tools/sim_checks.mk
 ifneq ($(wildcard tools/layout.mk),)
 include tools/layout.mk
 include tools/ci.mk
@@ -52,6 +54,7 @@ place check ci-flow:
 endif
 
 include mk/layout_checks.mk
+include mk/ir_maps.mk
 
 synth: $(SYNTH_NETLIST_iqf_link) $(SYNTH_NETLIST_iqf_top)
 
@@ -77,10 +80,36 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 early: $(BUILD)/iqf_link/early.pass $(BUILD)/iqf_top/early.pass
 
-# whole sign-off, partition first
-signoff:
-	$(SIGNOFF_RUN) signoff/iqf_link.toml
-	$(SIGNOFF_RUN) signoff/iqf_top.toml
+# Whole sign-off from a clean checkout: both levels to GDS, the partition's run first, since the top's
+# levels check reads it, then the shift workload's power and drop at each level, then the project's own
+# checks. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_OUT := $(BUILD)/signoff
+RECORD ?=
+
+.PHONY: signoff signoff-iqf_link signoff-iqf_top signoff-shift project-checks
+signoff: route
+	$(MAKE) signoff-iqf_link
+	$(MAKE) signoff-iqf_top
+	$(MAKE) signoff-shift
+	$(MAKE) ir-maps
+	$(MAKE) -k project-checks
+
+signoff-iqf_link signoff-iqf_top: signoff-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_RUN) signoff/$*.toml $(RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1 || true
+	tail -1 $(SIGNOFF_OUT)/$*.log
+	tail -1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS'
+
+# the shift workload's power, grid and drop, as a second configuration of each level
+signoff-shift:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_RUN) signoff/iqf_link_shift.toml --only power,ir,grid -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iqf_link_shift > $(SIGNOFF_OUT)/iqf_link_shift.log 2>&1 || true
+	$(SIGNOFF_RUN) signoff/iqf_top_shift.toml --only power,ir,grid -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iqf_top_shift > $(SIGNOFF_OUT)/iqf_top_shift.log 2>&1 || true
+	grep -h -E '^(PASS|FAIL|ERROR) +(power|ir|grid)' $(SIGNOFF_OUT)/iqf_link_shift.log $(SIGNOFF_OUT)/iqf_top_shift.log
+	! grep -q -E '^(FAIL|ERROR)' $(SIGNOFF_OUT)/iqf_link_shift.log $(SIGNOFF_OUT)/iqf_top_shift.log
+	test $$(grep -c -E '^PASS +(power|ir|grid)' $(SIGNOFF_OUT)/iqf_link_shift.log $(SIGNOFF_OUT)/iqf_top_shift.log | awk -F: '{n += $$2} END {print n}') -eq 6
+
+project-checks: layout-targets ir-maps-negative scan-sim scan-sim-negative reset-sim reset-sim-negative
 
 # continuous integration
 CI := $(BUILD)/ci

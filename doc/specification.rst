@@ -576,7 +576,12 @@ A group at ``s`` steps captures between about ``3.5s + 1`` ns (fast) and
 ``9.3s + 2.5`` ns (slow, with tree and derate) after the edge. Each drive time
 lies after the slow capture of its own period and before the fast capture of
 the next, and each strobe after the slow output of its group and before the
-fast output of the next shift. The other inputs are held steady in shift.
+fast output of the next shift. A drive at 30 ns is taken by the next
+``clk_test`` edge, and a drive at 6 ns by the delayed edge of its own period.
+A strobe reads the state after the edge that it is counted from. The other
+inputs are held steady in shift, ``rst_core_n`` and ``rst_reg_n`` high, since
+``test_mode`` takes them straight to the flops' clears. A partition tested
+alone is driven and strobed like link 0.
 
 Floorplan
 ---------

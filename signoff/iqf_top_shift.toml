@@ -1,0 +1,8 @@
+include = "signoff/iqf_top.toml"
+
+# power and drop in shift, from the shift run's chains at 25 MHz
+[power]
+mode = "shift"
+workload = "test=shift"
+from_ns = "shift_start_ns"
+to_ns = "shift_end_ns"
