@@ -2,37 +2,35 @@ source [file join [file dirname [info script]] iqf_top_port_groups.sdc]
 set tester [at_mean_arrival clk_test]
 
 # The tester drives and strobes each group's chains at the group's own times after the clk_test edge at the
-# port, within 1 ns. These budgets therefore count from the port's edge, not from the registers' mean arrival,
-# which moves by a whole stagger step and more from the fast corner to the slow one.
+# port, within 1 ns. The mean arrival that budgets count from moves by more than a stagger step from the fast
+# corner to the slow one, so each delay is the tester's time less that corner's mean.
+set mean [mean_clock_arrival clk_test]
+
+# links 0 and 1 and the top, driven 30 ns after the edge
 set early_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                          scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set_input_delay -clock clk_test -min 29.0 $early_in
-set_input_delay -clock clk_test -max 31.0 $early_in
+set_input_delay {*}$tester -min [expr {29.0 - $mean}] $early_in
+set_input_delay {*}$tester -max [expr {31.0 - $mean}] $early_in
 
-# links 2 and 3 are driven 6 ns after an edge, for the capture at the next one
+# links 2 and 3, driven 6 ns after an edge, for the capture at the next one
 set late_in [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay -clock clk_test -min 45.0 $late_in
-set_input_delay -clock clk_test -max 47.0 $late_in
+set_input_delay {*}$tester -min [expr {45.0 - $mean}] $late_in
+set_input_delay {*}$tester -max [expr {47.0 - $mean}] $late_in
 
-# links 0 and 1, strobed 30 ns after the edge
+# Strobes, as output delays of the period less the strobe time. Links 0 and 1 are strobed 30 ns after the
+# edge, the top 35 ns after it, link 2 4 ns and link 3 8 ns into the next period.
 set out_links01 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_test -min 9.0 $out_links01
-set_output_delay -clock clk_test -max 11.0 $out_links01
-
-# top, strobed 35 ns after the edge
+set_output_delay {*}$tester -min [expr {9.0 + $mean}] $out_links01
+set_output_delay {*}$tester -max [expr {11.0 + $mean}] $out_links01
 set out_top [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_output_delay -clock clk_test -min 4.0 $out_top
-set_output_delay -clock clk_test -max 6.0 $out_top
-
-# link 2, strobed 4 ns into the next period
+set_output_delay {*}$tester -min [expr {4.0 + $mean}] $out_top
+set_output_delay {*}$tester -max [expr {6.0 + $mean}] $out_top
 set out_link2 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay -clock clk_test -min -5.0 $out_link2
-set_output_delay -clock clk_test -max -3.0 $out_link2
-
-# link 3, strobed 8 ns into the next period
+set_output_delay {*}$tester -min [expr {-5.0 + $mean}] $out_link2
+set_output_delay {*}$tester -max [expr {-3.0 + $mean}] $out_link2
 set out_link3 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay -clock clk_test -min -9.0 $out_link3
-set_output_delay -clock clk_test -max -7.0 $out_link3
+set_output_delay {*}$tester -min [expr {-9.0 + $mean}] $out_link3
+set_output_delay {*}$tester -max [expr {-7.0 + $mean}] $out_link3
 
 # functional ports, held steady in shift, on the top group's times
 foreach group [list $baseband_in $link_in $register_in] {
