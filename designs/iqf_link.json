@@ -54,6 +54,7 @@
       "+test=workload",
       "+test=rates",
       "+test=switch",
+      "+test=inflight",
       "+test=fifo",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=backpressure",

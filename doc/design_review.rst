@@ -219,6 +219,8 @@ Open cases
        one loop delay before the commit still arrives after it, so receive
        would switch a stuffing cycle before transmit.
      - serious
-     - open: arm the receive switch at the transmit switch instead of the
-       commit, which holds for loops shorter than the 30 ms cycle
-     - not yet; the bench commits only when no ``n = 0`` frame is in flight
+     - fixed: receive is armed at the transmit switch instead of the commit,
+       which holds for loops shorter than the stuffing cycle
+     - ``test=inflight`` commits on three links with loops of 400, 3,000
+       and 6,000 cycles while an old ``n = 0`` frame is in flight, and
+       fails on the unpacker armed at the commit

@@ -948,6 +948,126 @@ module iqf_tb;
     end
   endtask
 
+  // commit status while a switch is pending: receive may clear only once the
+  // frame n = 0 that switched transmit has come back
+  bit rx_alone_seen [LINKS];
+  bit rx_cleared [LINKS];
+
+  task automatic watch_commit(int mask, int sync_mask, longint end_cycle);
+    logic [31:0] value;
+    while (cycle < end_cycle) begin
+      bit polled = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        if (!mask[l] || rx_cleared[l]) continue;
+        polled = 1;
+        reg_read(link_reg(l, REG_COMMIT), value);
+        if (value[4] !== sync_mask[l]) fail($sformatf("link %0d: COMMIT reads %h, sync %b expected", l, value, sync_mask[l]));
+        if (value[2:0] == 3'b101) begin
+          rx_alone_seen[l] = 1;
+        end else if (!value[2]) begin
+          rx_cleared[l] = 1;
+          if (value[1] || lk[l].commit_open)
+            fail($sformatf("link %0d: receive switched before transmit, at the frame n = 0 in the loop at the commit (COMMIT %h)",
+                           l, value));
+          else if (reg_ack_cycle < lk[l].n0_cycle + lk[l].delay)
+            fail($sformatf("link %0d: receive switched %0d cycles after transmit, before the frame n = 0 sent with the new table came back",
+                           l, reg_ack_cycle - lk[l].n0_cycle));
+          else if (value[2:0] != 3'b000)
+            fail($sformatf("link %0d: COMMIT reads %h after receive switched", l, value));
+        end else if (value[2:0] != 3'b111) begin
+          fail($sformatf("link %0d: COMMIT reads %h while the commit is pending", l, value));
+          rx_cleared[l] = 1;
+        end
+      end
+      if (!polled) wait_until(end_cycle);
+    end
+  endtask
+
+  // a commit written while the frame n = 0 sent with the old table is still
+  // in the loop; links 0 to 2 are in sync, link 3 receives nothing
+  task automatic run_inflight();
+    int delays [LINKS] = '{3000, 6000, 400, 40};
+    int order [LINKS] = '{2, 0, 1, 3};
+    longint delivered [LINKS];
+    int fresh [LINKS] = '{7, 6, 7, 0};
+    table_t old_tables [LINKS];
+    table_t new_tables [LINKS];
+    longint sent_n0;
+    deadline = 350us;
+    old_tables[0] = switch_table_old();
+    new_tables[0] = switch_table_new();
+    old_tables[1] = switch_table_new();
+    new_tables[1] = switch_table_old();
+    old_tables[2] = rates_table_b();
+    new_tables[2] = rates_table_a();
+    old_tables[3] = design_point();
+    new_tables[3] = switch_table_new();
+    for (int l = 0; l < LINKS; l++) begin
+      lk[l].delay = delays[l];
+      rx_alone_seen[l] = 0;
+      rx_cleared[l] = 0;
+    end
+    for (int l = 0; l < 2; l++) begin
+      use_round_robin(l, 8);
+      lk[l].delay_check = 1;
+    end
+    lk[2].source_mode = SOURCE_PACED;
+    lk[2].start_on_switch = 1;
+    for (int c = 0; c < 8; c++) lk[2].send[c] = 1;
+    loop_on[3] = 0;
+    power_on_reset();
+    check_identity();
+    require_design_point();
+    start_traffic(4'b1111, old_tables, old_tables);
+    strict_when_locked(4'b0011, 8);
+    for (int l = 0; l < LINKS; l++) program_link(l, new_tables[l], new_tables[l]);
+    wait_sync(4'b0111, 8000);
+
+    // the next frame n = 0 leaves with the old table, and the shortest loop
+    // commits first
+    timer_wrap();
+    wait_n0();
+    sent_n0 = lk[0].n0_cycle;
+    foreach (order[i]) begin
+      int l = order[i];
+      commit_link(l);
+      if (l < 3 && reg_ack_cycle >= sent_n0 + lk[l].delay)
+        fail($sformatf("link %0d: commit %0d cycles after the frame n = 0 left, nothing in the loop", l,
+                       reg_ack_cycle - sent_n0));
+    end
+    note($sformatf("commits done %0d cycles after the frame n = 0 left", reg_ack_cycle - sent_n0));
+
+    // the old frame comes back on every loop before transmit switches
+    watch_commit(4'b1111, 4'b0111, sent_n0 + delays[1] + 8 * WORD0_PERIOD);
+    timer_wrap();
+    watch_commit(4'b0111, 4'b0111, sent_n0 + CYCLES_PER_HYPERFRAME + delays[1] + 8 * WORD0_PERIOD);
+    if (lk[0].n0_cycle != sent_n0 + CYCLES_PER_HYPERFRAME)
+      fail($sformatf("frame n = 0 with the new table left %0d cycles after the old one", lk[0].n0_cycle - sent_n0));
+    for (int l = 0; l < 3; l++) begin
+      if (!rx_cleared[l]) fail($sformatf("link %0d: receive still pending", l));
+      if (lk[l].tx_switches != 2) fail($sformatf("link %0d: %0d table switches", l, lk[l].tx_switches));
+    end
+
+    // the short loop's window is too brief for the polling to see
+    for (int l = 0; l < 2; l++)
+      if (!rx_alone_seen[l]) fail($sformatf("link %0d: receive pending alone never seen", l));
+    expect_pending(3, 3'b000);
+
+    // traffic on the new tables
+    wait_until(lk[0].n0_cycle + delays[1] + 24 * WORD0_PERIOD);
+    strict_when_locked(4'b0011, 8);
+    for (int l = 0; l < 3; l++) delivered[l] = lk[l].rx_samples[fresh[l]];
+    wait_frames(12);
+    for (int l = 0; l < 3; l++) begin
+      check_underruns(l);
+      reg_expect(link_reg(l, REG_RX_DROP), 32'h0);
+      reg_expect(link_reg(l, REG_COMMIT), 32'h10);
+    end
+    for (int l = 0; l < 3; l++)
+      if (lk[l].rx_samples[fresh[l]] == delivered[l])
+        fail($sformatf("link %0d: carrier %0d of the new table delivers nothing", l, fresh[l]));
+  endtask
+
   task automatic run_backpressure();
     table_t tables [LINKS];
     logic [31:0] drops;
@@ -1420,6 +1540,7 @@ module iqf_tb;
     scan_en = 1'b1;
     #100;
     test_clock_on = 1'b1;
+    $display("FIGURE shift_start_ns %0d", longint'($realtime));
     repeat (400) begin
       @(posedge clk_test);
       #6 scan_in[15:8] = 8'(random32());
@@ -1434,6 +1555,7 @@ module iqf_tb;
           failed = 1;
         end
     end
+    $display("FIGURE shift_end_ns %0d", longint'($realtime));
     test_clock_on = 1'b0;
     #100;
     scan_en = 1'b0;
@@ -1649,6 +1771,7 @@ module iqf_tb;
       "rates":        run_rates();
       "fifo":         run_fifo();
       "switch":       run_switch();
+      "inflight":     run_inflight();
       "backpressure": run_backpressure();
       "commit":       run_commit();
       "resets":       run_resets();
