@@ -43,3 +43,14 @@ iqf_top,routed_clearance,2026-12-25,da75001+,global_route,0.00,0.00,0.07,0,n/a,6
 iqf_top,routed_clearance,2026-12-25,da75001+,detail_route,,,,0,0,611389,signals up to TopMetal1; from 11142 markers to none; 281 antenna jumpers; 3501449 um of wire
 iqf_top,routed_clearance,2026-12-25,da75001+,finish,0.00,0.00,0.10,0,0,611389,extracted slow setup 0.664 hold 0.333 and fast hold 0.101; insertion 2.52 ns and skew 0.29 ns slow; 1.09 and 0.15 fast; 44843 fill cells
 iqf_top,signoff_quick_final,2026-12-25,da75001+,signoff,-1.31,-5.03,0.11,0,0,611389,7 of 8 checks pass; only shift setup slow -1.313 scan_in[0-3] to u_link0 (budget); func setup 0.570 slow; skew 253 ps
+iqf_link,o1_route,2026-12-25,89cc0e1,finish,0.00,0.00,0.10,0,0,612416,receive armed at the transmit switch; new pin order from place_pins; extracted slow setup 0.607 fast hold 0.097
+iqf_top,o1_route,2026-12-25,89cc0e1,global_route,,,,85,n/a,,GRT-0116: 90 gcell edges short of free tracks; 800 vertical edges in the strip at y 1500-2000 beside link 2's pin band; 840 nets across a cut with 745 tracks
+iqf_top,o1_adjust,2026-12-25,89cc0e1+,global_route,,,,85,n/a,,adjustments 0.3/0.2/0.05 on Metal2/Metal3/above: still 85 gcell edges short of free tracks; not kept
+iqf_top,strip48,2026-12-25,89cc0e1+,global_route,-0.03,-0.03,0.07,0,n/a,,strip sized for 48% (249.6 um) routes; two repair rounds leave -0.030 ns on the read mux and one slew pin
+iqf_top,strip48_round3,2026-12-25,89cc0e1+,global_route,-7.30,-7.30,0.07,0,n/a,,third round +0.433 ns; then a hold buffer legalized far off in the crowded port column drives 0.758 pF on link0_tx_k[2]
+iqf_link,outline48,2026-12-25,fb32735,finish,0.00,0.00,0.07,0,0,609898,growth 1.17 over the scan netlist: 1446.24 x 1175.58 um; routed utilization 47.9%; slow setup 0.622 fast hold 0.073
+iqf_top,outline52,2026-12-25,fb32735,finish,0.00,0.00,0.07,0,0,609891,growth 1.21 and a 19.2 um column: 1723.68 x 4845.96 um, strip 238.08 um at 52.1%; slow 0.816/0.284 fast 2.902/0.070; no router DRC
+iqf_link,signoff_whole_outline48,2026-12-25,d4ab724,signoff,0.00,0.00,0.07,0,0,609898,27 checks pass; coverage fails only on its stale pending row; record open
+iqf_top,signoff_whole_outline52,2026-12-25,d4ab724,signoff,0.68,0.00,-0.04,0,,609891,hold shift fast -0.043 (38 ends) typ -0.020 on the register handshake; lock fails on a pin-timed budget; gatesim and coverage pass
+iqf_top,shift_hold_floor,2026-12-25,55521e0,finish,0.00,0.00,0.10,0,0,,0.5 ns floor on the handshake's clk_reg paths in the layout constraints; slow 1.110/0.325 fast 2.905/0.100; sign-off slack 66 of 66
+iqf_link,shift_power,2026-12-25,7b2e423,signoff,,,,,,,shift configuration: power 10.279 mW; grid and ir pass
