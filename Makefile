@@ -114,8 +114,8 @@ project-checks: layout-targets ir-maps-negative scan-sim scan-sim-negative reset
 # continuous integration
 CI := $(BUILD)/ci
 
-# the benches and their mutants; items on the pending lists leave the verdict open, not failed
-CI_CHECKS := lock,design,bench,mutants
+# the benches, their mutants and coverage; items on the pending lists leave the verdict open, not failed
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 $(CI)/%.bench: FORCE
 	@mkdir -p $(CI)

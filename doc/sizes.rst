@@ -2,11 +2,13 @@ Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
 Both outlines are derived by the floorplan step from the synthesized netlist.
-The placed area is estimated as the netlist's cell area, plus the growth of
-every flop into its scan twin, times a factor for the buffers that placement
-adds (1.06 in the partition and 1.09 in the top, taken from the placed
-results). The area where cells can go is that estimate over the utilization
-target. Heights are whole rows (3.78 um) and widths whole sites (0.48 um). The
+The routed cell area is estimated as the netlist's cell area, plus the growth
+of every flop into its scan twin, times a factor for the buffers that
+placement adds (1.06 in the partition and 1.09 in the top) and one for the
+clock trees, timing and hold repair and, at the top, the diodes at the
+partitions' inputs (1.104 and 1.11). All four factors are taken from routed
+results. The area where cells can go is that estimate over the utilization
+target, so that the routed layout meets the target. Heights are whole rows (3.78 um) and widths whole sites (0.48 um). The
 figures below are those of the RTL at ``NUM_CARRIERS = 8``, synthesized to
 20,367 cells in the partition and 19,622 in the top.
 
@@ -31,14 +33,14 @@ figures below are those of the RTL at ``NUM_CARRIERS = 8``, synthesized to
    * - SRAM row with halo
      - 147.42 um
      - 136.97 + 10 um, rounded up to 39 rows
-   * - placed area
-     - 552,711 um2
-     - (433,899 + 87,527 um2 of scan growth) x 1.06
+   * - routed area
+     - 610,098 um2
+     - (433,803 + 87,541 um2 of scan growth) x 1.06 x 1.104
    * - band height
-     - 797.58 um
-     - placed area / 0.48 / width, rounded up to 211 rows
+     - 880.74 um
+     - routed area / 0.48 / width, rounded up to 233 rows
    * - outline
-     - 1,446.24 x 1,092.42 um
+     - 1,446.24 x 1,175.58 um
      - band and two SRAM rows
 
 The TX banks stand at the north edge in orientation R0, so that their pins face
@@ -58,27 +60,29 @@ so no cell is placed in a halo or between the banks.
      - 41.58 um
      - 11 rows, for two TopMetal1 bars of 15 um each
    * - core height
-     - 4,430.16 um
+     - 4,762.80 um
      - four partitions and three channels
-   * - placed area of the strip
-     - 530,456 um2
-     - (406,489 + 80,167 um2 of scan growth) x 1.09
+   * - routed area of the strip
+     - 589,067 um2
+     - (406,705 + 80,167 um2 of scan growth) x 1.09 x 1.11
    * - strip width
-     - 230.40 um
-     - placed area / 0.52 / core height, rounded up to sites
+     - 238.08 um
+     - routed area / 0.52 / core height, rounded up to sites
    * - strip to partitions
      - 20.16 um
      - one channel
    * - port column
-     - 15.36 um
-     - 15 um rounded up to sites
+     - 19.20 um
+     - 15 um of rows and the 3.84 um that the wells keep free beside the
+       partitions, rounded up to sites
    * - outline
-     - 1,712.16 x 4,513.32 um
+     - 1,723.68 x 4,845.96 um
      - strip, channel, partition and column; core and margins
 
-Rows are cut to the strip and the port column, whose rows start two sites clear
-of the partitions, and a placement blockage covers the partitions and the
-channels, so the column holds only the link ports' cells.
+Rows are cut to the strip and the port column, and a placement blockage covers
+the partitions, the channels and the first 3.84 um of the column, so that the
+column's cells keep the decks' well spacing (NW.b1, NBL.c, NBL.d) from the
+partitions' edge cells, and the column holds only the link ports' cells.
 
 The strip is divided into placement regions. Each link's region spans its
 partition and half of each channel beside it, and holds the link's baseband
@@ -94,31 +98,37 @@ where they stand. The links' regions then fill to 45% (links 0 and 3) and 56%
 (links 1 and 2), and the middle to 55%.
 
 The floorplan check (``scripts/check_floorplan.tcl``, run by ``make check``)
-holds each placed layout within 3 points of its utilization target and checks
+holds each placed layout within 3 points of its utilization target divided by
+the routing factor (43.5% and 46.8%), and checks
 the SRAM halos, the macro orientations, the pin sides, the routing layers
 against the locked limits, the power taps and straps, and the scan chains. At
 the top it also checks that each link's tables, slices and shift gates lie
 within its partition's span and half a channel, and that the register port,
-timer and clock entry lie within 300 um of the middle. The placed results are
-below.
+timer and clock entry lie within 300 um of the middle. The layout target check
+(``scripts/layout_targets.tcl``, run by ``make layout-targets``) measures the
+routed layout, fill aside, against the targets themselves. The results of
+``make check`` and ``make layout-targets`` at fb32735 are below.
 
-.. list-table:: Placed utilization
+.. list-table:: Utilization
    :header-rows: 1
 
    * - Level
-     - Cell area
      - Area where cells can go
-     - Utilization
+     - Placed cells
+     - Routed cells
+     - Routed utilization
    * - partition
-     - 566,142 um2
-     - 1,153,492 um2
-     - 49.1%
+     - 1,273,761 um2
+     - 566,917 um2 (44.5%)
+     - 609,898 um2
+     - 47.9%
    * - top strip
-     - 514,421 um2
-     - 1,020,709 um2
-     - 50.4%
+     - 1,133,927 um2
+     - 526,259 um2 (46.4%)
+     - 590,529 um2
+     - 52.1%
 
-The port column holds a further 5,928 um2 of the top's cells.
+The port column holds a further 19,361 um2 of the top's cells after routing.
 
 The partition's grid has Metal1 rails of 0.44 um, TopMetal1 straps of 10 um
 over the full height (VSS centred 30 um from the west edge, VDD 75 um further,
