@@ -1,0 +1,18 @@
+name,figure,value
+iqf_link,bench_payload_bits_per_frame,1920
+iqf_link,bench_shift_end_ns,19655
+iqf_link,bench_shift_start_ns,3646
+iqf_link,bench_window_end_ns,152413
+iqf_link,bench_window_start_ns,140133
+iqf_link,cell_area_um2,609898
+iqf_link,core_area_um2,1.27376e+06
+iqf_link,die_area_um2,1.70017e+06
+iqf_link,excepted_endpoints,0
+iqf_link,exceptions,6
+iqf_link,hold_slack_ns,0.08237
+iqf_link,period_ns,8.138
+iqf_link,power_mw,36.6436
+iqf_link,setup_slack_ns,0.701916
+iqf_link,synth_cells,20372
+iqf_link,timed_endpoints,41849
+iqf_link,wire_length_um,1.76001e+06
