@@ -517,7 +517,8 @@ Every flip-flop is a scan flop and every clock gate has its test enable on
 ``scan_en``. In shift the four partitions and the top form five groups on
 staggered rising edges of ``clk_test``, in the order link 0, link 1, top,
 link 2, link 3. Each group's rising edge at its registers trails the previous
-group's by at least 3 ns at every corner, with derates. A group has four scan
+group's by at least 3 ns at every corner, with derates on the part of the
+delay line that the two groups do not share. A group has four scan
 chains, with ports ``scan_in[4g+3:4g]`` and ``scan_out[4g+3:4g]``, where ``g`` is
 the link number and 4 is the top. Chains never leave their group, and no chain
 ends on a synchronizer's first stage.
