@@ -109,7 +109,8 @@ signoff-shift:
 	! grep -q -E '^(FAIL|ERROR)' $(SIGNOFF_OUT)/iqf_link_shift.log $(SIGNOFF_OUT)/iqf_top_shift.log
 	test $$(grep -c -E '^PASS +(power|ir|grid)' $(SIGNOFF_OUT)/iqf_link_shift.log $(SIGNOFF_OUT)/iqf_top_shift.log | awk -F: '{n += $$2} END {print n}') -eq 6
 
-project-checks: layout-targets ir-maps-negative scan-sim scan-sim-negative reset-sim reset-sim-negative
+project-checks: layout-targets ir-maps-negative scan-sim scan-sim-negative reset-sim reset-sim-negative \
+  flat-timing flat-timing-negative clock-tree-check clock-tree-check-negative stagger-check stagger-check-negative
 
 # continuous integration
 CI := $(BUILD)/ci
@@ -132,6 +133,8 @@ ci-flow: $(BUILD)/iqf_link/placed_check.pass $(BUILD)/iqf_link/placed_check_nega
   $(BUILD)/iqf_link/early.pass $(BUILD)/iqf_link/check.pass check-negative-iqf_link
 endif
 ci-top: $(BUILD)/iqf_top/early.pass
+
+include mk/timing_checks.mk
 
 clean:
 	rm -rf $(BUILD)/iqf_link $(BUILD)/iqf_top $(BUILD)/sweep $(CI)

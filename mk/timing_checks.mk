@@ -1,0 +1,123 @@
+# sta sessions of one mode and corner each
+FLAT := $(BUILD)/flatsta
+FLAT_STA ?= sta
+FLAT_TIMEOUT ?= 1800
+FLAT_CORNERS := slow typ fast
+FLAT_TIMING_SESSIONS := func_slow func_fast capture_slow capture_fast shift_slow shift_fast
+FLAT_DEPENDS := $(FLAT)/iqf_top.extract $(FLAT)/iqf_link.extract scripts/flat_design.tcl scripts/flat_clocks.tcl \
+  flow/sdc/common.sdc $(wildcard flow/sdc/iqf_top_*.sdc) /opt/signoff/sdc.tcl
+
+CLOCK_MAX_INSERTION := 5.1
+CLOCK_MAX_SKEW := 0.8
+STAGGER_MIN_STEP := 3.0
+
+.PHONY: flat-timing clock-tree-check stagger-check flat-timing-negative clock-tree-check-negative stagger-check-negative
+
+# Each level's netlist and its parasitics at every corner, from the sign-off extraction of its final layout.
+# The layout is read as it stands and is never rebuilt from here.
+$(FLAT)/%.layout.stamp: FORCE
+	$(call stamp,$(BUILD)/$*/final.def signoff/$*.toml,extract)
+
+.PRECIOUS: $(FLAT)/%.layout.stamp
+
+$(FLAT)/%.extract: $(FLAT)/%.layout.stamp
+	@mkdir -p $(FLAT)
+	$(SIGNOFF_RUN) signoff/$*.toml --only parasitics -j $(THREADS) --out $(FLAT)/$* > $(FLAT)/$*.extract.log 2>&1 \
+	  || { tail -20 $(FLAT)/$*.extract.log; exit 1; }
+	tail -1 $(FLAT)/$*.extract.log | grep -q 'SIGNOFF PARTIAL' || { tail -20 $(FLAT)/$*.extract.log; exit 1; }
+	tail -1 $(FLAT)/$*.extract.log > $@
+
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(FLAT)/iqf_top/layout/final.v FLAT_LINK_NETLIST=$(FLAT)/iqf_link/layout/final.v \
+  FLAT_TOP_RC=$(FLAT)/iqf_top/parasitics FLAT_LINK_RC=$(FLAT)/iqf_link/parasitics
+
+# $(call flat_session,SCRIPT,MODE,CORNER,LOG,SETTINGS) prints the session's summary line, with its exit status
+# where that is not 0
+flat_session = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_THREADS=$(THREADS) $(FLAT_INPUTS) $(5) \
+  timeout $(FLAT_TIMEOUT) $(FLAT_STA) -no_splash -exit scripts/$(1).tcl > $(4) 2>&1; status=$$?; \
+  line=$$(grep -E '^(flat|flat timing|clock tree|stagger) [a-z]+ [a-z]+: ' $(4) | tail -1); \
+  echo "$${line:-$(1) $(2) $(3): FAIL: no summary in $(4)}$$(test $$status -eq 0 || echo " (exit $$status)")"
+
+# A session's verdict is kept like its inputs' results. One that ended without a summary (a crash or a
+# time-out) is not kept, so that the next run repeats it.
+define flat_result
+	@mkdir -p $(@D)
+	@$(call flat_session,$(1),$(2),$(3),$(basename $@).log,$(4)) > $@.new; cat $@.new
+	@! grep -q ': FAIL: no summary' $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+endef
+
+# every session's line into the pass file, which is written only where all of them passed
+define flat_verdict
+	@awk '!/: PASS/ || /\(exit [0-9]+\)$$/ { print "failed: " $$0; failed++ } END { exit failed > 0 }' $(1) \
+	  || { echo "$@ not written"; exit 1; }
+	@cat $(1) > $@
+	@cat $@
+endef
+
+# $(call flat_negative,CASE,SCRIPT,MODE,CORNER,SETTINGS,MESSAGE) runs a session on a bad input, which must fail
+# with the message
+define flat_negative
+	@mkdir -p $(FLAT)/cases
+	@line=$$($(call flat_session,$(2),$(3),$(4),$(FLAT)/cases/$(1).log,$(5))); \
+	echo "$$line" | grep -q '(exit [1-9][0-9]*)$$' && ! echo "$$line" | grep -q ': PASS' \
+	  || { echo "$(1) passed: $$line"; exit 1; }; \
+	echo "$$line" | grep -E -q '$(6)' || { echo "$(1) failed without its message: $$line"; exit 1; }; \
+	echo "$(1): $$line" | tee -a $@.new
+endef
+
+# flat timing, every mode at the slow and fast corners
+$(FLAT)/timing/%.result: scripts/flat_timing.tcl $(FLAT_DEPENDS)
+	$(call flat_result,flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+$(BUILD)/iqf_top/flat_timing.pass: $(foreach session,$(FLAT_TIMING_SESSIONS),$(FLAT)/timing/$(session).result)
+	$(call flat_verdict,$^)
+
+flat-timing: $(BUILD)/iqf_top/flat_timing.pass
+
+# core clock's insertion delay and skew over both levels, in func
+$(FLAT)/clock_tree/%.result: scripts/clock_tree.tcl $(FLAT_DEPENDS)
+	$(call flat_result,clock_tree,func,$*,FLAT_MAX_INSERTION=$(CLOCK_MAX_INSERTION) FLAT_MAX_SKEW=$(CLOCK_MAX_SKEW))
+
+$(BUILD)/iqf_top/clock_tree.pass: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_tree/$(corner).result)
+	$(call flat_verdict,$^)
+
+clock-tree-check: $(BUILD)/iqf_top/clock_tree.pass
+
+# rising edges of clk_test, group after group, in shift
+$(FLAT)/stagger/%.result: scripts/stagger.tcl $(FLAT_DEPENDS)
+	$(call flat_result,stagger,shift,$*,FLAT_MIN_STEP=$(STAGGER_MIN_STEP))
+
+$(BUILD)/iqf_top/stagger.pass: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/stagger/$(corner).result)
+	$(call flat_verdict,$^)
+
+stagger-check: $(BUILD)/iqf_top/stagger.pass
+
+# bad inputs: a missing parasitics file, a net that the netlist lacks, a margin above the slack
+$(BUILD)/iqf_top/flat_timing_negative.pass: scripts/flat_timing.tcl tests/cases/spef_rename_net.py $(FLAT_DEPENDS)
+	@rm -f $@.new
+	@mkdir -p $(FLAT)/cases/renamed
+	$(call flat_negative,missing_parasitics,flat_timing,func,slow,FLAT_LINK_RC=$(FLAT)/cases/missing,missing input: .*/slow_1p08V_125C.spef)
+	@$(PYTHON) tests/cases/spef_rename_net.py $(FLAT)/iqf_link/parasitics/slow_1p08V_125C.spef $(FLAT)/cases/renamed/slow_1p08V_125C.spef
+	$(call flat_negative,renamed_net,flat_timing,func,slow,FLAT_LINK_RC=$(FLAT)/cases/renamed,parasitics of u_link0: [0-9]+ warning or error lines)
+	$(call flat_negative,slack_margin,flat_timing,func,slow,FLAT_MIN_SLACK=2.0,FAIL \(margin 2.0 ns\))
+	@mv $@.new $@
+
+flat-timing-negative: $(BUILD)/iqf_top/flat_timing_negative.pass
+
+# bad input: limits under the measured figures
+$(BUILD)/iqf_top/clock_tree_negative.pass: scripts/clock_tree.tcl $(FLAT_DEPENDS)
+	@rm -f $@.new
+	$(call flat_negative,tight_limits,clock_tree,func,slow,FLAT_MAX_INSERTION=2.0 FLAT_MAX_SKEW=0.3,insertion [0-9.]+ ns over 2.000.*skew [0-9.]+ ns over 0.300)
+	@mv $@.new $@
+
+clock-tree-check-negative: $(BUILD)/iqf_top/clock_tree_negative.pass
+
+# bad input: the first step's delay cells bypassed, at the slow corner, where every step passes
+$(BUILD)/iqf_top/stagger_negative.pass: scripts/stagger.tcl tests/cases/stagger_bypass.py $(FLAT_DEPENDS)
+	@rm -f $@.new
+	@mkdir -p $(FLAT)/cases
+	@$(PYTHON) tests/cases/stagger_bypass.py $(FLAT)/iqf_top/layout/final.v $(FLAT)/cases/bypassed_step.v 0 15
+	$(call flat_negative,bypassed_step,stagger,shift,slow,FLAT_TOP_NETLIST=$(FLAT)/cases/bypassed_step.v FLAT_MIN_STEP=$(STAGGER_MIN_STEP),step to u_link1 -?[0-9.]+ ns under 3.0)
+	@mv $@.new $@
+
+stagger-check-negative: $(BUILD)/iqf_top/stagger_negative.pass
