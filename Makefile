@@ -55,6 +55,7 @@ endif
 
 include mk/layout_checks.mk
 include mk/ir_maps.mk
+include mk/pictures.mk
 
 synth: $(SYNTH_NETLIST_iqf_link) $(SYNTH_NETLIST_iqf_top)
 
