@@ -26,14 +26,16 @@ set die [$block getDieArea]
 set die_right [expr {[$die xMax] / 1e3}]
 
 # rails, the strip's straps and a pair of narrow straps in the port column, kept clear of the partitions
-# the offset is the centre of the first strap, which is VSS, and VDD follows half a pitch on
+# The offset is the centre of the first strap, which is VDD, and VSS follows half a pitch on. VDD goes
+# nearer the west edge, whose clock entry draws the most current, since its straps are fed less well from
+# the edges than VSS, whose bars lie outermost.
 set strip_sets [expr {int(($strip_right - $strap_offset - ($strap_pitch + $strap_width) / 2 - 2.0) / $strap_pitch) + 1}]
 set column_pitch [expr {2 * ($column_strap_width + 2.0)}]
 set column_offset [expr {$column_left + $column_strap_inset}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
-  -offset $strap_offset -number_of_straps [expr {2 * $strip_sets}]
+  -offset $strap_offset -number_of_straps [expr {2 * $strip_sets}] -starts_with POWER
 add_pdn_stripe -grid core -layer $strap_layer -width $column_strap_width -pitch $column_pitch \
   -offset $column_offset -number_of_straps 1 -starts_with POWER
 add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
