@@ -133,7 +133,9 @@ The port column holds a further 19,361 um2 of the top's cells after routing.
 The partition's grid has Metal1 rails of 0.44 um, TopMetal1 straps of 10 um
 over the full height (VSS centred 30 um from the west edge, VDD 75 um further,
 150 um between straps of one rail), and Metal5 straps of 2 um at a 10 um pitch
-over each SRAM. The top's strip repeats the rails and TopMetal1 straps, and the
+over each SRAM. The top's strip repeats the rails and one pair of TopMetal1
+straps with the nets swapped, VDD nearest the west edge, where the clock entry
+draws the most current, and the
 port column has one pair of 2 um TopMetal1 straps 2 um apart. Each TopMetal2
 strap has the width of the TopMetal1 strap below it, so the wide ones are 10 um
 and stand 65 um apart. The TopMetal1 bars are 15 um wide in the margins, VSS

@@ -21,16 +21,16 @@ iqf_top,bench_shift_end_ns,19655
 iqf_top,bench_shift_start_ns,3646
 iqf_top,bench_window_end_ns,152413
 iqf_top,bench_window_start_ns,140133
-iqf_top,cell_area_um2,624239
-iqf_top,core_area_um2,8.20954e+06
-iqf_top,die_area_um2,8.35288e+06
+iqf_top,cell_area_um2,608183
+iqf_top,core_area_um2,8.23698e+06
+iqf_top,die_area_um2,8.3808e+06
 iqf_top,excepted_endpoints,18476
 iqf_top,exceptions,25
-iqf_top,hold_slack_ns,0.105712
+iqf_top,hold_slack_ns,0.123088
 iqf_top,max_delays_ns,8
 iqf_top,period_ns,8.138
-iqf_top,power_mw,162.703
-iqf_top,setup_slack_ns,0.656226
+iqf_top,power_mw,162.348
+iqf_top,setup_slack_ns,0.425559
 iqf_top,synth_cells,19616
 iqf_top,timed_endpoints,56670
-iqf_top,wire_length_um,3.5999e+06
+iqf_top,wire_length_um,3.51002e+06
