@@ -54,3 +54,10 @@ iqf_link,signoff_whole_outline48,2026-12-25,d4ab724,signoff,0.00,0.00,0.07,0,0,6
 iqf_top,signoff_whole_outline52,2026-12-25,d4ab724,signoff,0.68,0.00,-0.04,0,,609891,hold shift fast -0.043 (38 ends) typ -0.020 on the register handshake; lock fails on a pin-timed budget; gatesim and coverage pass
 iqf_top,shift_hold_floor,2026-12-25,55521e0,finish,0.00,0.00,0.10,0,0,,0.5 ns floor on the handshake's clk_reg paths in the layout constraints; slow 1.110/0.325 fast 2.905/0.100; sign-off slack 66 of 66
 iqf_link,shift_power,2026-12-25,7b2e423,signoff,,,,,,,shift configuration: power 10.279 mW; grid and ir pass
+iqf_top,signoff_outline52,2026-12-25,6587e33,signoff,0.00,0.00,0.11,0,0,624239,SIGNOFF PASS 30 checks at 1723.68 x 4845.96; setup 0.656 hold 0.106; drop 0.77%; strip routed at 53.2% with the handshake hold buffers
+iqf_top,growth_1137,2026-12-25,7f77ec5,finish,0.00,0.00,0.10,0,0,599077,routing growth 1.137: 1729.44 x 4845.96 um; strip 51.6%; slow 0.853/0.298 fast 2.850/0.096
+iqf_top,signoff_growth_1137,2026-12-25,7f77ec5,signoff,,,,0,,,ir fails: VDD 0.846% at the clock entry on the west edge (limit 0.8); run stopped after that
+iqf_top,pitch100,2026-12-26,7f77ec5+,global_route,-1.88,-10.85,0.12,0,n/a,,strap pitch 100 um: two pairs in the strip; after the diodes the reroute round congestion left a 0.716 pF net on the read mux; not kept
+iqf_top,vdd_first,2026-12-26,07ac827,finish,0.00,0.00,0.10,0,0,608183,strip straps start with VDD; slow 0.676/0.334 fast 2.903/0.099; drop VDD 0.46% VSS 0.69%
+iqf_link,signoff_freeze,2026-12-25,ce9bb56,signoff,0.00,0.00,0.08,0,0,609898,SIGNOFF PASS 28 checks; setup 0.702 hold 0.082; drop 0.09%; shift power 10.279 mW drop 0.03%
+iqf_top,signoff_freeze,2026-12-26,07ac827,signoff,0.00,0.00,0.12,0,0,608183,SIGNOFF PASS 30 checks; setup 0.426 hold 0.123; drop 0.69%; shift power 52.364 mW drop 0.42%
