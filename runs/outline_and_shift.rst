@@ -118,3 +118,25 @@ only. With the mean at 19.2 ns (slow), link 0's inputs arrive 29 to 31 ns after
 the tester's edge, as the test protocol says.
 
 Not run here: the decks on the final top layout, which the whole run does.
+
+Strip width and supply drop
+---------------------------
+
+The handshake's hold buffers took the routed strip to 53.2%, so the top's
+routing factor went from 1.11 to 1.137 and the strip from 238.08 to 243.84 um
+(51.6% routed). The whole run on that layout failed the drop:
+
+.. code-block:: text
+
+   fail drop/VDD: 0.846 % (at most 0.8), 10.2 mV at clkbuf_0__01039_ (8.597, 2412.09)
+
+The strip holds one pair of TopMetal1 straps, VSS 30 um from the west edge and
+VDD 75 um further, and the TopMetal2 straps over them are fed from the north
+and south edges. The clock entry at the middle of the west edge, 2.4 mm from
+either feed and about 100 um of rail from the VDD strap, drew the worst drop;
+VSS, whose bars lie outermost in the margins, averaged 3.2 mV against VDD's
+5.6 mV. A strap pitch of 100 um, which gives two pairs, took TopMetal1 tracks
+from the strip, and after the diode round the rerouted read mux net drove
+0.716 pF (-1.88 ns), so it was not kept. With the pair's nets swapped, VDD
+nearest the west edge, the routing is unchanged and the drop is 0.46% on VDD
+and 0.69% on VSS. The top then passed its whole run.
