@@ -71,8 +71,8 @@ First review
      - The gate that ``scan_en`` forces sits in the top, the last cell before
        each partition input and the first after each output; partition views
        are written with ``scan_en`` free.
-     - top shift hold at both corners (the top's whole run is open); flat
-       shift timing (not built yet)
+     - top shift hold at both corners (sign-off ``slack``, +0.123 ns fast);
+       flat shift timing (``make flat-timing``, +0.102 ns fast)
    * - R7
      - A register reset alone made the core see a phantom request, a reset
        during the core's sample wrote mixed bits, and a quick access after
@@ -88,7 +88,8 @@ First review
      - serious
      - Outlines sized from placed area, utilization defined on the area where
        cells can go.
-     - the floorplan check at placement
+     - the floorplan check at placement and the layout target check after
+       routing (47.9% and 50.6%)
    * - R9
      - TopMetal2 runs horizontally in the kit, so the plan had no north-south
        conductor to the taps on the north and south edges.
@@ -96,8 +97,8 @@ First review
      - TopMetal2 straps drawn north to south over the partitions' TopMetal1
        straps, tied to the taps by TopMetal1 bars, at most 30 um wide with the
        TM2.bR spacing.
-     - sign-off ``grid`` and ``ir``: the partition passes (0.11% drop,
-       ``runs/link_routed.rst``); the top's whole run is open
+     - sign-off ``grid`` and ``ir`` in ``func`` and ``shift``: the partition
+       0.09% and 0.03%, the top 0.69% and 0.42% (``runs/signoff_freeze.rst``)
    * - R10
      - Both baseband ports run at 100% at the design point, RX cannot stall the
        store, and one full TX ring could block the shared port.
@@ -112,20 +113,22 @@ First review
      - minor
      - The test protocol stops both clocks low around every ``scan_en``
        change.
-     - the scan shift simulation (not built yet)
+     - the scan shift simulation (``make scan-sim``), which stops the clocks
+       100 ns around every ``scan_en`` change
    * - R12
      - The 3 ns stagger was not defined at the registers, and a 5% derate takes
        150 ps off it.
      - minor
      - Measured at the registers with derates, on rising edges, with a step
        near 3.6 ns at the fast corner.
-     - the stagger measurement script (not built yet)
+     - the stagger measurement (``make stagger-check``): 3.145 ns at the fast
+       corner, with the derate of the shared delay line taken out
    * - R13
      - SRAM clock to ``DOUT`` and hold into ``DIN`` were best-case figures.
      - minor
      - Every ``DOUT`` bit registered at the pin; hold repair at both corners.
-     - sign-off ``slack`` at both corners: the routed partition passes
-       (``runs/link_routed.rst``); the top is open
+     - sign-off ``slack`` at both corners on both levels, and flat timing
+       (SRAM inputs at +0.062 ns fast)
    * - R14
      - Every basic frame carries 1,920 payload bits by format, so the
        throughput figure could not fail.
