@@ -204,8 +204,8 @@ These cases were found by reading the plan after the first review.
        directions.
      - ``test=commit``
 
-Open cases
-----------
+Cases found after the reviews
+-----------------------------
 
 .. list-table::
    :header-rows: 1
