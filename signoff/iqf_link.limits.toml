@@ -26,3 +26,9 @@ period_ns = 8.138
 name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
+
+# outline fixed at RTL freeze: 1,446.24 x 1,175.58 um, from 48% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1691600
+max = 1700200

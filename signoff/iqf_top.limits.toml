@@ -60,3 +60,9 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_payload_bits_per_frame"
 min = 1920
+
+# outline fixed at RTL freeze: 1,723.20 x 4,845.96 um, from 52% utilization in the west strip
+[[goal]]
+figure = "die_area_um2"
+min = 8308800
+max = 8350600
