@@ -104,24 +104,6 @@ proc constrain_pins {edge groups bottom top} {
   }
 }
 
-proc netlist_area {} {
-  set db [ord::get_db]
-  set cell_area 0.0
-  set scan_growth 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    set cell_area [expr {$cell_area + $area}]
-    set twin [scan_twin [$master getName]]
-    if {$twin ne ""} {
-      set growth [expr {([[$db findMaster $twin] getWidth] - [$master getWidth]) * [$master getHeight] / 1e6}]
-      set scan_growth [expr {$scan_growth + $growth}]
-    }
-  }
-  list $cell_area $scan_growth
-}
-
 proc to_dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }

@@ -6,13 +6,7 @@ read_verilog $netlist
 link_design $design
 read_constraints
 
-# placed area from the netlist, with the scan twins counted
-lassign [netlist_area] cell_area scan_growth
-set placed_area [expr {($cell_area + $scan_growth) * $placed_area_growth}]
-puts [format "floorplan: netlist cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2" \
-  $cell_area $scan_growth $placed_area]
-
-# outline: two SRAM rows with their halos, the band between sized for the target
+# outline: two SRAM rows with their halos and the band between, on the fixed outline
 set block [ord::get_db_block]
 set db [ord::get_db]
 set srams [get_cells -hier -filter "ref_name == $sram_master"]
@@ -21,11 +15,16 @@ set sram_width [expr {[$sram getWidth] / 1e3}]
 set sram_height [expr {[$sram getHeight] / 1e3}]
 set bank0_x [snap_up $sram_halo $site_width]
 set bank1_x [snap_up [expr {$bank0_x + $sram_width + $sram_gap}] $site_width]
-set die_width [snap_up [expr {$bank1_x + $sram_width + $sram_halo}] $site_width]
-set band_height [expr {max($min_band_height, $placed_area / $utilization_target / $die_width)}]
-set band_height [snap_up $band_height $row_height]
+lassign $die_size die_width die_height
+set banks_width [snap_up [expr {$bank1_x + $sram_width + $sram_halo}] $site_width]
+if {abs($banks_width - $die_width) > 0.001} {
+  error "floorplan: the SRAM banks need a width of $banks_width um, the outline is $die_width um"
+}
 set sram_zone [snap_up [expr {$sram_height + $sram_halo}] $row_height]
-set die_height [expr {$band_height + 2 * $sram_zone}]
+set band_height [expr {$die_height - 2 * $sram_zone}]
+if {$band_height < $min_band_height || abs($band_height / $row_height - round($band_height / $row_height)) > 1e-6} {
+  error "floorplan: a band of $band_height um is no whole number of rows of at least $min_band_height um"
+}
 set band_bottom $sram_zone
 set band_top [expr {$sram_zone + $band_height}]
 puts [format "floorplan: die %.2f x %.2f um, band %.2f um high from y %.2f" \

@@ -13,12 +13,12 @@ set thread_count 4
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
+# The outline is fixed at the RTL freeze, from 48% utilization of the routed layout, so that no
+# netlist change moves it.
+set die_size {1446.24 1175.58}
 set utilization_target 0.48
-# Placement adds 6% to the netlist's area with its scan twins, and the tree and repairs after it 10.4%
-# more (routed results). The outline holds the routed layout at the target.
-set placement_growth 1.06
+# placement adds 6% to the netlist's area with its scan twins, and the tree and repairs 10.4% more
 set routing_growth 1.104
-set placed_area_growth [expr {$placement_growth * $routing_growth}]
 set sram_halo 10.0
 set sram_gap 20.0
 set min_band_height 200.0

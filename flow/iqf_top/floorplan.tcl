@@ -6,13 +6,8 @@ read_verilog $netlist
 link_design $design
 read_constraints
 
-# placed area of the top's own cells, with the scan twins counted
-lassign [netlist_area] cell_area scan_growth
-set placed_area [expr {($cell_area + $scan_growth) * $placed_area_growth}]
-puts [format "floorplan: netlist cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2" \
-  $cell_area $scan_growth $placed_area]
-
-# outline: partitions stacked against the east edge, the strip's width sized for the target
+# outline: partitions stacked against the east edge, the port column beside them and the strip in the
+# rest of the fixed outline
 set block [ord::get_db_block]
 set db [ord::get_db]
 set links [lsort [get_cells -hier -filter "ref_name == $partition"]]
@@ -24,14 +19,18 @@ set link_width [expr {[$master getWidth] / 1e3}]
 set link_height [expr {[$master getHeight] / 1e3}]
 set channel [snap_up $channel 0.42]
 set core_bottom [snap_up $edge_margin $row_height]
-set core_height [snap_up [expr {4 * $link_height + 3 * $channel}] $row_height]
+lassign $die_size die_width die_height
+set core_height [expr {$die_height - 2 * $core_bottom}]
 set core_top [expr {$core_bottom + $core_height}]
-set die_height [expr {$core_top + $core_bottom}]
-set strip_width [expr {max($min_strip_width, $placed_area / $utilization_target / $core_height)}]
-set strip_width [snap_up $strip_width $site_width]
-set link_x [snap_up [expr {$strip_width + $channel}] $site_width]
-set column_x [expr {$link_x + $link_width}]
-set die_width [snap_up [expr {$column_x + $port_column}] $site_width]
+if {$core_height < 4 * $link_height + 3 * $channel || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: a core of $core_height um does not hold four partitions and their channels in whole rows"
+}
+set column_x [expr {$die_width - $port_column}]
+set link_x [expr {$column_x - $link_width}]
+set strip_width [expr {$link_x - $channel}]
+if {$strip_width < $min_strip_width || abs($link_x / $site_width - round($link_x / $site_width)) > 1e-6} {
+  error "floorplan: the partitions at x $link_x um leave no strip of whole sites"
+}
 puts [format "floorplan: die %.2f x %.2f um, strip %.2f um wide, partitions at x %.2f" \
   $die_width $die_height $strip_width $link_x]
 

@@ -16,13 +16,12 @@ set thread_count 4
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
+# The outline is fixed, from 52% utilization of the routed strip, so that no netlist change moves it.
+set die_size {1723.20 4845.96}
 set utilization_target 0.52
-# Placement adds 9% to the netlist's area with its scan twins, and the trees, repairs, hold buffers of
-# the handshake in shift and the partition inputs' diodes after it 13.7% more (routed results). The
-# outline holds the routed layout at the target.
-set placement_growth 1.09
+# placement adds 9% to the netlist's area with its scan twins, and the trees, repairs, hold buffers and
+# diodes 13.7% more
 set routing_growth 1.137
-set placed_area_growth [expr {$placement_growth * $routing_growth}]
 set channel 20.0
 # 15 um of rows beside the 3.84 um that the wells keep free next to the partitions
 set port_column 19.2

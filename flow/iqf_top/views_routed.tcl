@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] settings_backend.tcl]
+
+# one corner a session: with several corners loaded, every view would take the slow corner's clock-to-output
+set corner [setting LAYOUT_CORNER slow]
+set view_libs {
+  slow sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
+  typ sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C
+  fast sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C
+}
+if {![dict exists $view_libs $corner]} {
+  error "views: no corner $corner"
+}
+set view_dir [setting LAYOUT_VIEWS $build_dir/routed]
+
+# the partition by its routed views of the same corner
+set_thread_count $thread_count
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $partition_dir/$partition.lef
+read_liberty $kit_dir/[dict get $view_libs $corner].lib
+read_liberty $partition_dir/${partition}_$corner.lib
+read_db $build_dir/final.odb
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
+
+# the timing view takes no driving cell at the ports, or every arc would count it
+rename set_driving_cell set_driving_cell_as_written
+proc set_driving_cell {args} {}
+read_built_constraints
+rename set_driving_cell {}
+rename set_driving_cell_as_written set_driving_cell
+read_spef $build_dir/final.spef
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
