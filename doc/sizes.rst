@@ -1,16 +1,11 @@
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-Both outlines are derived by the floorplan step from the synthesized netlist.
-The routed cell area is estimated as the netlist's cell area, plus the growth
-of every flop into its scan twin, times a factor for the buffers that
-placement adds (1.06 in the partition and 1.09 in the top) and one for the
-clock trees, timing and hold repair and, at the top, the diodes at the
-partitions' inputs (1.104 and 1.11). All four factors are taken from routed
-results. The area where cells can go is that estimate over the utilization
-target, so that the routed layout meets the target. Heights are whole rows (3.78 um) and widths whole sites (0.48 um). The
-figures below are those of the RTL at ``NUM_CARRIERS = 8``, synthesized to
-20,367 cells in the partition and 19,622 in the top.
+Both outlines are fixed. They were sized at the RTL freeze from the routed
+layouts, so that the routed cells meet the utilization targets, and the
+floorplan step now takes them as given. The routed cell area of that layout,
+over the target, gives the area where cells can go. Heights are whole rows
+(3.78 um) and widths whole sites (0.48 um).
 
 .. list-table:: Partition
    :header-rows: 1
@@ -33,12 +28,12 @@ figures below are those of the RTL at ``NUM_CARRIERS = 8``, synthesized to
    * - SRAM row with halo
      - 147.42 um
      - 136.97 + 10 um, rounded up to 39 rows
-   * - routed area
-     - 610,098 um2
-     - (433,803 + 87,541 um2 of scan growth) x 1.06 x 1.104
+   * - routed cell area
+     - 609,898 um2
+     - routed layout at the RTL freeze
    * - band height
      - 880.74 um
-     - routed area / 0.48 / width, rounded up to 233 rows
+     - routed cell area / 0.48 / width, rounded up to 233 rows
    * - outline
      - 1,446.24 x 1,175.58 um
      - band and two SRAM rows
@@ -62,12 +57,12 @@ so no cell is placed in a halo or between the banks.
    * - core height
      - 4,762.80 um
      - four partitions and three channels
-   * - routed area of the strip
-     - 589,067 um2
-     - (406,705 + 80,167 um2 of scan growth) x 1.09 x 1.11
+   * - routed cell area of the strip
+     - about 587,700 um2
+     - routed layout at the RTL freeze, 50.6% of a strip 243.84 um wide
    * - strip width
-     - 238.08 um
-     - routed area / 0.52 / core height, rounded up to sites
+     - 237.60 um
+     - routed cell area / 0.52 / core height, rounded up to sites
    * - strip to partitions
      - 20.16 um
      - one channel
@@ -76,7 +71,7 @@ so no cell is placed in a halo or between the banks.
      - 15 um of rows and the 3.84 um that the wells keep free beside the
        partitions, rounded up to sites
    * - outline
-     - 1,723.68 x 4,845.96 um
+     - 1,723.20 x 4,845.96 um
      - strip, channel, partition and column; core and margins
 
 Rows are cut to the strip and the port column, and a placement blockage covers
@@ -129,6 +124,56 @@ routed layout, fill aside, against the targets themselves. The results of
      - 52.1%
 
 The port column holds a further 19,361 um2 of the top's cells after routing.
+
+Cell counts
+^^^^^^^^^^^
+
+The first estimates of the requirements, 19,000 placed cells a partition and
+13,000 of the top's own, were made before the carrier count was set. With
+``NUM_CARRIERS = 8`` the planned sizes are those of the design, about 29,000
+routed cells a partition and about 33,000 of the top's own, and nothing was
+padded or cut to move them. The partition's synthesized netlist is already
+over its estimate, mostly from the eight carriers' tables and accumulators in
+each direction (6,031 flops). The top's own logic holds a shift gate at every
+partition pin that shift must hold still (5,260 cells) and the carrier tables
+of the four links (3,456 flops), neither of which the estimate counted.
+Layout then adds the cells listed below (``make layout-targets`` at 3ad5dda).
+
+.. list-table:: Cell counts
+   :header-rows: 1
+
+   * - Cells
+     - Partition
+     - Top's own
+   * - first estimate
+     - 19,000
+     - 13,000
+   * - synthesized
+     - 20,372
+     - 19,616
+   * - tie cells at the flops' unused clear pins
+     - 1,599
+     - 155
+   * - port buffers
+     - 1,283
+     - 1,267
+   * - clock tree buffers
+     - 1,148
+     - 1,568
+   * - hold buffers
+     - 2,232
+     - 1,392
+   * - buffers for fan-out, slew and timing repair and the reset and scan-enable trees, net of resized logic
+     - 2,408
+     - 4,593
+   * - diodes, at the partitions' inputs at the top
+     - 1
+     - 4,316
+   * - routed
+     - 29,043
+     - 32,907
+
+Fill, decap and the SRAMs are not counted.
 
 The partition's grid has Metal1 rails of 0.44 um, TopMetal1 straps of 10 um
 over the full height (VSS centred 30 um from the west edge, VDD 75 um further,
