@@ -95,7 +95,11 @@ def main(def_path, gds_path, tech_path, layers_path, lefs, cells, blocks):
     if undrawn:
         raise RuntimeError(f"merge_gds: no drawn layout for {len(undrawn)} cells: {' '.join(undrawn[:8])}")
 
-    layout.write(gds_path)
+    # no time stamps, so that the same layout always streams to the same file, which sign-off
+    # identifies by its hash
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_path, save)
     print(f"merge_gds: {top.name}, {len(placed)} placed cells, written to {gds_path}")
 
 
