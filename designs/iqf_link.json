@@ -61,7 +61,8 @@
       "+test=commit",
       "+test=sync",
       "+test=random",
-      "+test=shift"
+      "+test=shift",
+      "+test=corners +verilator+rand+reset+0"
     ]
   },
   "spec": "doc/specification.rst",

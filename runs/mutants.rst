@@ -1,52 +1,195 @@
 Mutant survivors
 ================
 
-The whole sign-off runs of the RTL freeze (``build/signoff/iqf_link`` and
-``build/signoff/iqf_top``) passed the mutant check at both levels. The
-partition's draw, tested as ``dut.u_link0``, caught 90% of the mutants over all
-modules and 95% of those in control logic; the top's caught 86.7% (26 of 30)
-and 90% (18 of 20), against the bars of 26 of 30 and 14 of 20. The survivors
-below stay listed as weaknesses of the bench. No test was added for them in the
-freeze runs, so that the bench stayed the one that both levels were signed off
-with.
+The sign-off runs of the RTL freeze left nine mutants that no bench run caught,
+three at the partition and six at the top. The bench run ``test=corners`` was
+added for them and catches seven. The other two cannot change any port in a
+legal sequence, for the reasons given below.
+
+The figures come from the mutant check of both levels on the working tree with
+the new run, ``signoff run ... --only mutants -j 4`` into
+``build/h2_mut/so_link`` and ``build/h2_mut/so_top``. Both draws hold the same
+mutants as the freeze runs, since the draw is taken from the frozen RTL. The
+check's bars are 85% of all modules and 70% of control logic.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - All modules
+     - Control logic
+   * - ``iqf_link``, as ``dut.u_link0``
+     - ``build/signoff/iqf_link`` (freeze)
+     - 27 of 30, 90%
+     - 19 of 20, 95%
+   * - ``iqf_link``, as ``dut.u_link0``
+     - ``build/h2_mut/so_link`` (working tree)
+     - 29 of 30, 96.7%
+     - 20 of 20, 100%
+   * - ``iqf_top``
+     - ``build/signoff/iqf_top`` (freeze)
+     - 26 of 30, 86.7%
+     - 18 of 20, 90%
+   * - ``iqf_top``
+     - ``build/h2_mut/so_top`` (working tree)
+     - 30 of 30, 100%
+     - 19 of 20, 95%
+
+Each draw also holds one mutant proved equivalent and one set aside by the
+check's own rule, as at the freeze.
+
+The corners run
+---------------
+
+The run uses all four links with loops of 6 to 15 cycles, so that each case
+meets the mutated instance wherever the draw puts it. It starts from zeros
+(``+verilator+rand+reset+0``), for the reason given under
+``iqf_rx_unpacker.sv:743``. It lasts 395 us of simulated time, about 6 s in
+the bench check of the top (``build/h2_mut/so_top_bench``), where the twelve
+runs take 34 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Check
+     - Mutant caught
+   * - requests in a core reset
+     - Two writes to ``MGMT_TX`` while ``rst_core_n`` is held, and one at its
+       release, are answered with ``reg_err`` and change nothing. ``reg_ack``
+       never rises unless ``reg_req`` was high when the port decided.
+     - ``iqf_reg_port.sv:118`` (top)
+   * - full receive port
+     - Eight containers of 512/64 samples a frame (8-bit samples, ``den``
+       with bit 6 set) fill the RX port. Every second container starts 48
+       bits into the word after the last read of the one before. Each link
+       delivers at least 510 beats in 16 frames and drops nothing.
+     - ``iqf_rx_unpacker.sv:647`` (top), ``iqf_rx_unpacker.sv:271``
+       (partition)
+   * - shift without pulses
+     - With the clocks stopped, ``test_mode`` and ``scan_en`` rise and fall
+       again. Traffic goes on, every link keeps sync and nothing is dropped.
+     - ``iqf_clock_mux.sv:8`` (top)
+   * - odd counts of wide samples
+     - Eight carriers of five 16-bit samples a frame, 48 bits into a word, so
+       that the three-sample action of a frame without residue ends two words
+       after the action before it.
+     - ``iqf_rx_unpacker.sv:743`` (partition)
+   * - restarts at the reads
+     - For each carrier, a beat with ``tuser`` set is placed at nine offsets
+       around the scheduler's look at its ring, followed by beats for other
+       carriers, first the carrier whose number differs in bit 1. A wait of
+       any of those beats fails.
+     - ``iqf_tx_ingress.sv:110`` (both)
+   * - shift with 3,072 pulses
+     - From sync, with empty tables, 96 frames of test clock pulses. Without
+       stitched chains the timer is then 96 frames on and every link has lost
+       sync on its forced-low inputs.
+     - ``iqf_clock_delay.sv:14`` (top)
+
+The shift with pulses has two outcomes. In RTL and in netlists without scan
+chains every register runs its own logic at each pulse of its group's delayed
+test clock, so the frame numbers after shift and the sync status show that
+each group was clocked. In a netlist with stitched chains the state after shift
+is the shifted data, so the run resets the design instead and requires the
+``scan_out`` of either all four links or none to have moved. The gate-level
+check of both levels was run on the working tree (``build/h2_mut/so_top_gs``
+and ``build/h2_mut/so_link_gs``) and passed all 24 items at each level. The
+synthesized netlists took the first outcome. In the final netlists only the
+top's group moved at the top level and only the four links at the partition
+level, since each level's final netlist carries its own chains.
+
+Each case was seen to fail on a hand-made mutant in a scratch copy of the RTL,
+``build/h2_mut/rtl_multi``, where every mutation is switched on by a plusarg,
+and to pass with none switched on. These runs used the simulator. The mutant
+check then caught the same mutants in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Mutation in the scratch copy
+     - First failure of ``test=corners``
+   * - ``iqf_reg_port.sv:118``
+     - request flag set when a request is refused in core reset
+     - ``reg_ack rose with no request``
+   * - ``iqf_rx_unpacker.sv:647``
+     - ``req_word_q | 4`` in the read-ahead compare
+     - ``link 0: 455 RX beats in 16 frames of a full port``
+   * - ``iqf_rx_unpacker.sv:271``
+     - bit 6 of ``div_den_q[1]`` cleared in ``step3_t``
+     - ``link 0: RX carrier 0 samples 8 and 9 are 00000000 00000000``
+   * - ``iqf_rx_unpacker.sv:743``
+     - ``cur_bits3_q`` held at zero
+     - ``link 0: RX carrier 7 samples 2052 and 2053 are 00005140 ...,
+       sent b1675140 ...``
+   * - ``iqf_clock_mux.sv:8``
+     - link 0's mux takes the inverted test clock
+     - ``link 0: word 1 is 227eb75d5ef07dc6, management word 7c000000``
+   * - ``iqf_tx_ingress.sv:110``, top
+     - guard compare inverted
+     - ``link 0: beat for carrier 3 waited after carrier 0 restarted 8 cycles
+       after word 0``
+   * - ``iqf_tx_ingress.sv:110``, partition
+     - bit 1 of the compared carrier number inverted, for each of carriers 0
+       to 7 in turn
+     - a beat for carrier ``c`` waited after carrier ``c ^ 2`` restarted, in
+       all eight
+   * - ``iqf_clock_delay.sv:14``
+     - output of the first stagger step stuck at 0
+     - ``link 0: frame (x 6, hfn 0, bfn 3, cyc 0) after (x 101, hfn 0, bfn 3,
+       cyc 0)``, then ``still in sync after 3072 shift pulses`` on links 1 to
+       3
+
+The check of stitched chains was seen to fail with the first stagger step stuck
+at 0 and the partition's final netlist, where links 1 to 3 then get no test
+clock: ``scan_out of links 1110 never moved in 3072 shift pulses``.
+
+Mutants that remain
+-------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Mutant
-     - Why no run catches it
-   * - top
-     - ``iqf_clock_delay.sv:14``, a tap of the stagger line stuck at 0
-     - the delayed test clock only drives registers in shift, and the RTL has
-       no scan chain, so nothing that RTL simulation sees depends on it; the
-       scan shift simulation on the final netlist is meant to catch it
-   * - top
-     - ``iqf_clock_mux.sv:8``, the test clock inverted at link 0's mux
-     - as above
-   * - top, partition
-     - ``iqf_tx_ingress.sv:110``, the guard of the stale-beat check
-     - the guard only matters when a ring clear meets a read within three
-       cycles, which the random run reaches too rarely
-   * - top
-     - ``iqf_rx_unpacker.sv:647``, a bit of ``req_word_q`` stuck at 1
-     - the word read decision has slack in most tables; a table whose
-       container ends just past a read would show it
-   * - top
-     - ``iqf_reg_port.sv:118``, the request flag set during core reset
-     - a request made while the core is in reset is answered with
-       ``reg_err`` either way, and the flag is cleared before release
+     - Why no run can catch it
    * - top
      - ``iqf_tx_scheduler.sv:381``, ``cmd_valid`` never reset
-     - every run starts from reset with the scheduler idle, so the command
-       valid is cleared by its first write
+     - The packer is the only load of ``cmd_valid``, and every other field of
+       the command is reset. A command valid left from reset is therefore one
+       command of position 0, width 0, no sample present and no
+       ``cmd_last``. The packer keeps it as an open word of zeros and pushes
+       nothing, and the zeros are ORed into the next word, which changes
+       nothing. While the clocks run in reset the flop also follows the
+       sequencer's run flag, which reset holds low. A capture-mode reset
+       applied and released with the clocks stopped while ``cmd_valid`` was
+       high gave the same link outputs with the mutant, held through reset or
+       without a reset, as without it (a scratch run outside the bench).
    * - partition
-     - ``iqf_rx_unpacker.sv:271``, a bit of the divider's denominator stuck
-     - bit 6 of ``den`` is 0 in the rates that the runs use at that stage
-   * - partition
-     - ``iqf_tx_scheduler.sv:352``, a carrier compare stuck in the rate gate
-     - the gated accumulator of carrier 1 is written again before it is used
-   * - partition
-     - ``iqf_rx_unpacker.sv:743``, ``take_carrier`` stuck at 0 for the
-       bit counts
-     - the held bit counts equal the next ones in the tables that reach it
+     - ``iqf_tx_scheduler.sv:352``, bit 0 of ``a3_carrier`` stuck at 1 in
+       carrier 1's rate gate
+     - Carrier 1's rate registers are also written with carrier 0's result.
+       The rate walk takes the enabled carriers in order, one a cycle, so
+       carrier 1's own result follows a cycle later. The walk reads carrier
+       1's accumulator a cycle after carrier 0's, before carrier 0's result is
+       written. The read sequencer starts on carrier 1 only after carrier 1's
+       own write and is done with it long before carrier 0's next result, 32
+       cycles on. A carrier that is not walked in a frame is not read in it,
+       and it can start to be walked only at a table switch, in a frame with
+       n = 0, where its accumulator starts from zero and its slot count is
+       loaded again. In shift every rate gate is open, whatever its enable.
+       Every run passes with it.
+
+``iqf_rx_unpacker.sv:743`` is caught only from a start of zeros. The mutant
+check starts its runs from ones (``+verilator+rand+reset+1`` ahead of the
+run's own plusargs), and the corners run's own setting takes its place. From
+ones the bit count that is never loaded reads 127, more than any three-sample
+action holds (96 bits). The action then waits for, and reads, up to two more
+words and extracts the same bits from the window one or two cycles later, so
+no value at a port changes. With the count held at 127 in the scratch copy, 96
+tables (widths 12, 14, 15 and 16, rates of 5, 6.5, 7 and 7.5 samples a frame,
+packed or a word apart, at offsets of 0, 20 and 40 bits) gave the same samples
+as the RTL, no drop and at most four beats fewer in 64 frames. From zeros the
+action extracts from the wrong words, as in the table above.

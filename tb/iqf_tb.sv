@@ -14,6 +14,10 @@ module iqf_tb;
   // both synchronizers, then serves normally
   localparam int CORE_RELEASE_CYCLES = 12;
 
+  // longer than every scan chain, and a whole even number of frames, so that
+  // the frame phase and the frame bit come out of shift where they went in
+  localparam int SHIFT_PULSES = 96 * 32;
+
   localparam logic [31:0] ID_VALUE = 32'h4951_4601;
   localparam int REG_ID = 12'h000;
   localparam int REG_TIMER = 12'h001;
@@ -179,6 +183,9 @@ module iqf_tb;
   longint reg_ack_cycle;
   bit     trace_registers;
   longint core_release_cycle;
+  bit     ack_watch;
+  logic   ack_before;
+  logic   req_before;
 
   // clocks
 
@@ -340,6 +347,14 @@ module iqf_tb;
     end else begin
       reg_reset_cycles = 0;
     end
+  end
+
+  // reg_ack rises only for a request that was up when the port took its decision
+  always @(posedge clk_reg) begin
+    if (ack_watch && rst_reg_n === 1'b1 && reg_ack === 1'b1 && ack_before === 1'b0 && req_before !== 1'b1)
+      fail("reg_ack rose with no request");
+    ack_before = reg_ack;
+    req_before = reg_req;
   end
 
   task automatic reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
@@ -1701,6 +1716,247 @@ module iqf_tb;
     end
   endtask
 
+  // corner cases
+
+  // eight containers of 512/64 samples a frame fill the receive port, and every
+  // second one starts 48 bits into the word after the last read of the one before
+  function automatic table_t full_port_table();
+    table_t t = empty_table();
+    for (int c = 0; c < 8; c += 2) begin
+      t[c] = make_entry(8, 512 * (c / 2), 512, 64);
+      t[c + 1] = make_entry(8, 512 * (c / 2) + 176, 512, 64);
+    end
+    return t;
+  endfunction
+
+  // five 16-bit samples a frame, 48 bits into a word, so that the three-sample
+  // action of a frame without residue ends two words after the pair before it
+  function automatic table_t odd_wide_table();
+    table_t t = empty_table();
+    for (int c = 0; c < 8; c++) t[c] = make_entry(16, 192 * c + 48, 5, 1);
+    return t;
+  endfunction
+
+  // requests while the core is in reset are refused and leave nothing behind,
+  // the last one made just as the reset ends
+  task automatic requests_in_core_reset();
+    logic [31:0] value;
+    logic err;
+    logic late_err;
+    ack_watch = 1;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (RESET_CORE_CYCLES) @(negedge clk_core);
+    for (int l = 1; l < 3; l++) begin
+      reg_access(1'b1, link_reg(l, REG_MGMT_TX), 32'h5E00_0000 + l, value, err);
+      if (err !== 1'b1) fail($sformatf("write during core reset answered reg_err %b", err));
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_release_cycle = cycle;
+    lk[3].mgmt_now = 32'h5E00_0003;
+    reg_access(1'b1, link_reg(3, REG_MGMT_TX), 32'h5E00_0003, value, late_err);
+    if (late_err === 1'b1) lk[3].mgmt_now = 32'h0;
+    repeat (40) @(posedge clk_reg);
+    reg_expect(link_reg(1, REG_MGMT_TX), 32'h0);
+    reg_expect(link_reg(2, REG_MGMT_TX), 32'h0);
+    reg_expect(link_reg(3, REG_MGMT_TX), lk[3].mgmt_now);
+  endtask
+
+  // a restart that clears a ring while the scheduler reads it holds that carrier
+  // alone, so beats for other carriers right behind it must flow at once
+  task automatic restarts_at_reads(table_t t);
+    // the first look of a frame, the scheduler's lead of 15 cycles ahead of the next strobe
+    int look = WORD0_PERIOD - L_TX - 1 - 15;
+    for (int l = 0; l < LINKS; l++) begin
+      lk[l].source_mode = SOURCE_OFF;
+      lk[l].set_strict(0);
+    end
+    wait_cycles(4);
+
+    // restart swept around the scheduler's look at each ring
+    for (int a = 0; a < 8; a++) begin
+      for (int offset = look - 5; offset <= look + 3; offset++) begin
+        int order [5] = '{a, a ^ 2, a ^ 1, a ^ 3, a ^ 2};
+        bit held [LINKS] = '{0, 0, 0, 0};
+        wait_frames(1);
+        wait_until(lk[0].frame_cycle + offset);
+        #1;
+        foreach (order[i]) begin
+          for (int l = 0; l < LINKS; l++) begin
+            lk[l].beat_valid = 1;
+            lk[l].beat_dest = 4'(order[i]);
+            lk[l].beat_data = {random_sample(), random_sample()};
+            lk[l].beat_user = i == 0;
+          end
+          @(posedge clk_core);
+          #1;
+          for (int l = 0; l < LINKS; l++)
+            if (i > 0 && lk[l].beat_valid && !held[l]) begin
+              fail($sformatf("link %0d: beat for carrier %0d waited after carrier %0d restarted %0d cycles after word 0",
+                             l, order[i], a, offset));
+              held[l] = 1;
+            end
+          while (lk[0].beat_valid || lk[1].beat_valid || lk[2].beat_valid || lk[3].beat_valid) begin
+            @(posedge clk_core);
+            #1;
+          end
+        end
+      end
+      look += read_count(t[a]);
+    end
+  endtask
+
+  // every clock stopped low around each change of test_mode and scan_en
+  task automatic stop_clocks();
+    core_clock_on = 1'b0;
+    reg_clock_on = 1'b0;
+    #100;
+  endtask
+
+  task automatic start_clocks();
+    #100;
+    core_clock_on = 1'b1;
+    reg_clock_on = 1'b1;
+  endtask
+
+  // shift entered and left with the test clock stopped, so no group sees an edge
+  task automatic shift_without_pulses();
+    wait_frames(1);
+    stop_clocks();
+    test_mode = 1'b1;
+    #100;
+    scan_en = 1'b1;
+    #100;
+    scan_en = 1'b0;
+    #100;
+    test_mode = 1'b0;
+    start_clocks();
+  endtask
+
+  // a group whose scan_out moves in shift has stitched chains, and without them
+  // every register runs its own logic at each pulse of its group's test clock
+  task automatic shift_pulses(int pulses, output logic [4:0] moved);
+    logic [19:0] start_out;
+    stop_clocks();
+    test_mode = 1'b1;
+    #100;
+    scan_en = 1'b1;
+    #100;
+    start_out = scan_out;
+    moved = '0;
+    test_clock_on = 1'b1;
+    repeat (pulses) begin
+      @(posedge clk_test);
+      #6 scan_in[15:8] = 8'(random32());
+      #24 scan_in[7:0] = 8'(random32());
+      scan_in[19:16] = 4'(random32());
+      #5;
+      for (int g = 0; g < 5; g++)
+        if (scan_out[4*g +: 4] !== start_out[4*g +: 4]) moved[g] = 1'b1;
+    end
+    test_clock_on = 1'b0;
+    #100;
+    scan_en = 1'b0;
+    #100;
+  endtask
+
+  task automatic run_corners();
+    int delays [LINKS] = '{6, 9, 12, 15};
+    table_t full [LINKS];
+    table_t odd [LINKS];
+    table_t empty [LINKS];
+    longint beats [LINKS];
+    logic [4:0] moved;
+    logic [31:0] value;
+    deadline = 800us;
+    for (int l = 0; l < LINKS; l++) begin
+      lk[l].delay = delays[l];
+      full[l] = full_port_table();
+      odd[l] = odd_wide_table();
+      empty[l] = empty_table();
+      if (table_rule(full[l], 8) != RULE_OK || table_rule(odd[l], 8) != RULE_OK)
+        fail("bench table is illegal");
+    end
+    power_on_reset();
+    check_identity();
+    require_design_point();
+    requests_in_core_reset();
+
+    // full receive port
+    for (int l = 0; l < LINKS; l++) begin
+      use_round_robin(l, 8);
+      set_mgmt(l, 32'h7C00_0000 + l);
+    end
+    start_traffic(4'b1111, full, full);
+    wait_sync(4'b1111, 12000);
+    strict_when_locked(4'b1111, 8);
+    wait_frames(8);
+    for (int l = 0; l < LINKS; l++) beats[l] = lk[l].rx_beats;
+    wait_frames(16);
+    for (int l = 0; l < LINKS; l++) begin
+      if (lk[l].rx_beats - beats[l] < 16 * WORD0_PERIOD - 2)
+        fail($sformatf("link %0d: %0d RX beats in 16 frames of a full port", l, lk[l].rx_beats - beats[l]));
+      check_counters(l, 0);
+      check_received(l, 64);
+    end
+
+    // the clock muxes switch with both inputs low
+    shift_without_pulses();
+    wait_frames(6);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_expect(link_reg(l, REG_COMMIT), 32'h10);
+      check_counters(l, 0);
+    end
+
+    // odd counts of wide samples
+    start_traffic(4'b1111, odd, odd);
+    strict_when_locked(4'b1111, 8);
+    wait_frames(24);
+    for (int l = 0; l < LINKS; l++) begin
+      check_counters(l, 0);
+      check_received(l, 32);
+    end
+
+    restarts_at_reads(odd[0]);
+
+    // shift from sync with empty tables, after which the timer is SHIFT_PULSES / 32
+    // frames on and every link has lost sync on its forced-low inputs, unless the
+    // chains are stitched and the state is the shifted data, which is then reset
+    for (int l = 0; l < LINKS; l++) set_mgmt(l, 32'h0);
+    start_traffic(4'b1111, empty, empty);
+    wait_frames(2);
+    for (int l = 0; l < LINKS; l++) reg_expect(link_reg(l, REG_COMMIT), 32'h10);
+    wait_frames(1);
+    shift_pulses(SHIFT_PULSES, moved);
+    if (moved == '0) begin
+      for (int l = 0; l < LINKS; l++)
+        repeat (SHIFT_PULSES / WORD0_PERIOD) lk[l].frame = next_frame(lk[l].frame);
+      test_mode = 1'b0;
+      start_clocks();
+      wait_frames(2);
+      for (int l = 0; l < LINKS; l++) begin
+        reg_read(link_reg(l, REG_COMMIT), value);
+        if (value[4] !== 1'b0) fail($sformatf("link %0d: still in sync after %0d shift pulses", l, SHIFT_PULSES));
+      end
+      check_timer_read();
+    end else begin
+      note($sformatf("scan_out moved in shift for groups %b (top, links 3 to 0)", moved));
+      if (moved[3:0] != 4'b0000 && moved[3:0] != 4'b1111)
+        fail($sformatf("scan_out of links %b never moved in %0d shift pulses", ~moved[3:0], SHIFT_PULSES));
+      rst_core_n = 1'b0;
+      rst_reg_n = 1'b0;
+      #100;
+      test_mode = 1'b0;
+      start_clocks();
+      repeat (RESET_CORE_CYCLES + 5) @(negedge clk_core);
+      rst_core_n = 1'b1;
+      rst_reg_n = 1'b1;
+      check_identity();
+      wait_frames(4);
+    end
+  endtask
+
   // watchdog
 
   initial begin
@@ -1740,6 +1996,9 @@ module iqf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("print_errors=%d", printed_errors));
     trace_registers = $test$plusargs("trace_registers");
+    ack_watch = 0;
+    ack_before = 1'b0;
+    req_before = 1'b0;
     seed_random(seed);
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -1778,6 +2037,7 @@ module iqf_tb;
       "shift":        run_shift();
       "sync":         run_sync();
       "random":       run_random();
+      "corners":      run_corners();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
