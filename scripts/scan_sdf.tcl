@@ -17,5 +17,52 @@ foreach instance $::env(SDF_PARTITIONS) {
   read_spef -path $instance $::env(SDF_PARTITION_SPEF)
 }
 
-write_sdf -divider . -digits 4 $::env(SDF_OUT)
+set derated [expr {[info exists ::env(SDF_DERATE)] && $::env(SDF_DERATE)}]
+if {!$derated} {
+  write_sdf -divider . -digits 4 $::env(SDF_OUT)
+  exit
+}
+
+# The timer's derates of the constraints, early 0.95 and late 1.05 on cells and nets, are applied here
+# to the written delays, since write_sdf leaves set_timing_derate out. Each IOPATH and INTERCONNECT
+# triple takes the early factor on its min value and the late one on its max value, and timing check
+# limits stay as they are.
+set early 0.95
+set late 1.05
+
+proc derate_triples {line early late} {
+  set result ""
+  set start 0
+  while {[regexp -start $start -indices {\(([-0-9.]*):([-0-9.]*):([-0-9.]*)\)} $line whole min typ max]} {
+    append result [string range $line $start [expr {[lindex $whole 0] - 1}]]
+    set values {}
+    foreach range [list $min $typ $max] factor [list $early 1.0 $late] {
+      set value [string range $line {*}$range]
+      if {$value eq "" || $factor == 1.0} {
+        lappend values $value
+      } else {
+        lappend values [format %.4f [expr {$value * $factor}]]
+      }
+    }
+    append result "([join $values :])"
+    set start [expr {[lindex $whole 1] + 1}]
+  }
+  append result [string range $line $start end]
+}
+
+write_sdf -divider . -digits 4 $::env(SDF_OUT).raw
+set raw [open $::env(SDF_OUT).raw r]
+set out [open $::env(SDF_OUT) w]
+set scaled 0
+while {[gets $raw line] >= 0} {
+  if {[string match {*(IOPATH *} $line] || [string match {*(INTERCONNECT *} $line]} {
+    set line [derate_triples $line $early $late]
+    incr scaled
+  }
+  puts $out $line
+}
+close $raw
+close $out
+file delete $::env(SDF_OUT).raw
+puts "derates early $early late $late on $scaled IOPATH and INTERCONNECT lines"
 exit

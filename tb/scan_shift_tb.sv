@@ -7,11 +7,13 @@ module scan_shift_tb;
 `else
   localparam int PORTS = 4;
 `endif
-  localparam int FLUSH = 64;
-  localparam int MARGIN = 200;
   localparam realtime PERIOD = 40ns;
   localparam realtime QUIET = 100ns;
   localparam realtime FIRST_EDGE = 2 * QUIET;
+  // The clock stops after each load, and the flops are read once the last group's pulse has ended
+  // (about 57 ns after the edge at the slow corner) and before the next edge reaches the first group.
+  localparam realtime PAUSE = 2 * PERIOD;
+  localparam realtime READ_AT = 80ns;
 
   logic             clk_test = 1'b0;
   logic             scan_en = 1'b0;
@@ -96,16 +98,27 @@ module scan_shift_tb;
   // chains and tester times
   int      length [PORTS];
   int      source [PORTS];
+  int      base [PORTS];
   int      steps [PORTS];
   realtime drive_at [PORTS];
   realtime strobe_at [PORTS];
   int      drive_next [PORTS];
-  int      edges;
+  int      flops;
+  int      loads;
   int      longest;
+  int      edges;
   int      checked;
   int      errors;
   int      port_errors [PORTS];
+  int      flops_checked;
+  int      order_errors;
+  int      port_order_flops [PORTS];
   bit      pattern [PORTS][];
+  logic    flop_q [];
+  bit      flop_wrong [];
+  string   flop_name [];
+
+`include "scan_flops.svh"
 
   // stagger steps and tester times of link 0, link 1, link 2, link 3 and top; a strobe past
   // 40 ns lies in the next period
@@ -143,8 +156,28 @@ module scan_shift_tb;
     return state[0];
   endfunction
 
+  // every load takes as many edges as the longest chain, and the clock pauses after each
+  function automatic realtime edge_time(int edge_index);
+    int pauses = edge_index < 0 ? 0 : edge_index / longest;
+    if (pauses > loads) pauses = loads;
+    return FIRST_EDGE + edge_index * PERIOD + pauses * PAUSE;
+  endfunction
+
+  function automatic int last_edge(int load);
+    return (load + 1) * longest - 1;
+  endfunction
+
+  // flops are numbered by scan_out port and then by position from scan_in; load k puts bit k of
+  // the flop's number plus one into it, so that the loads give every flop of the level its own
+  // code, never all zeros or all ones
+  function automatic logic expected_bit(int port, int position, int load);
+    int code = base[port] + position + 1;
+    return code[load];
+  endfunction
+
   initial begin
     longest = 0;
+    flops = 0;
     for (int port = 0; port < PORTS; port++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", port), length[port]) ||
           !$value$plusargs($sformatf("source%0d=%%d", port), source[port]))
@@ -153,48 +186,87 @@ module scan_shift_tb;
         $fatal(1, "scan_out[%0d] has a chain of %0d flops", port, length[port]);
       group_times(port);
       place_times(port);
+      base[port] = flops;
+      flops += length[port];
       if (length[port] > longest) longest = length[port];
     end
-    edges = longest + MARGIN;
+    if (flops != LISTED_FLOPS)
+      $fatal(1, "the chains hold %0d flops, the probes %0d", flops, LISTED_FLOPS);
+    loads = $clog2(flops + 2);
+    edges = (loads + 1) * longest;
+    flop_q = new[flops];
+    flop_wrong = new[flops];
+    flop_name = new[flops];
+    name_flops();
 
-    // 0011 flush, then a random sequence of the port's own seed
+    // random bits of the port's own seed where no flop takes the load, and in the last unload
     for (int port = 0; port < PORTS; port++) begin
       automatic int unsigned state = 32'h9e37_79b9 ^ (port * 32'h0101_0101 + 1);
       pattern[port] = new[edges];
       for (int n = 0; n < edges; n++)
-        pattern[port][n] = n < FLUSH ? ((n + port) >> 1) & 1 : next_bit(state);
+        pattern[port][n] = next_bit(state);
     end
+    for (int port = 0; port < PORTS; port++)
+      for (int load = 0; load < loads; load++)
+        for (int position = 0; position < length[port]; position++)
+          pattern[source[port]][last_edge(load) - position] = expected_bit(port, position, load);
   end
 
   // clocks low around every change of scan_en
   initial begin
     #QUIET scan_en = 1'b1;
-    #QUIET;
-    repeat (edges) begin
-      clk_test = 1'b1;
+    for (int n = 0; n < edges; n++) begin
+      #(edge_time(n) - $realtime) clk_test = 1'b1;
       #(PERIOD / 2) clk_test = 1'b0;
-      #(PERIOD / 2);
     end
-    #QUIET scan_en = 1'b0;
+    #(PERIOD / 2 + QUIET) scan_en = 1'b0;
     #QUIET;
-    if (checked == 0)
-      $fatal(1, "no scan_out strobe was checked");
-    for (int port = 0; port < PORTS; port++)
+    if (checked == 0 || flops_checked == 0)
+      $fatal(1, "no scan_out strobe or flop was checked");
+    for (int port = 0; port < PORTS; port++) begin
       if (port_errors[port] > 0)
         $display("mismatch: scan_out[%0d] wrong at %0d strobes", port, port_errors[port]);
+      if (port_order_flops[port] > 0)
+        $display("order: scan_out[%0d] wrong at %0d flops", port, port_order_flops[port]);
+    end
     $display("scan shift: %0d chains, %0d edges, %0d strobes checked, %0d mismatches", PORTS, edges, checked, errors);
-    if (errors == 0)
+    $display("scan order: %0d flops read after each of %0d loads, %0d reads checked, %0d wrong",
+             flops, loads, flops_checked, order_errors);
+    if (errors == 0 && order_errors == 0)
       $display("SCAN PASS");
     else
       $display("SCAN FAIL");
     $finish;
   end
 
+  // every flop read by name after each load, against its position's bit
+  initial begin
+    #1;
+    for (int load = 0; load < loads; load++) begin
+      #(edge_time(last_edge(load)) + READ_AT - $realtime);
+      read_flops();
+      for (int port = 0; port < PORTS; port++)
+        for (int position = 0; position < length[port]; position++) begin
+          automatic logic expected = expected_bit(port, position, load);
+          automatic logic actual = flop_q[base[port] + position];
+          flops_checked++;
+          if (actual !== expected) begin
+            order_errors++;
+            if (!flop_wrong[base[port] + position]) port_order_flops[port]++;
+            flop_wrong[base[port] + position] = 1'b1;
+            if (order_errors <= 20)
+              $error("flop %s at position %0d of scan_out[%0d] holds %b after load %0d, expected %b",
+                     flop_name[base[port] + position], position, port, actual, load, expected);
+          end
+        end
+    end
+  end
+
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     initial begin
       #1;
       for (int n = 0; n < edges; n++) begin
-        automatic realtime at = FIRST_EDGE + (n - drive_next[port]) * PERIOD + drive_at[port];
+        automatic realtime at = edge_time(n - drive_next[port]) + drive_at[port];
         if (at > $realtime) #(at - $realtime);
         scan_in[port] = pattern[port][n];
       end
@@ -203,7 +275,7 @@ module scan_shift_tb;
     initial begin
       #1;
       for (int edge_index = 0; edge_index < edges; edge_index++) begin
-        automatic realtime at = FIRST_EDGE + edge_index * PERIOD + strobe_at[port];
+        automatic realtime at = edge_time(edge_index) + strobe_at[port];
         automatic int first = edge_index - length[port] + 1;
         #(at - $realtime);
         if (first >= 0) begin

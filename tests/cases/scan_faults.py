@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Faulty copies of a partition's netlist or chain list for the scan shift simulation."""
+"""Faulty copies of a partition's netlist or chain order for the scan shift simulation."""
 
 import argparse
 import re
@@ -7,25 +7,36 @@ import sys
 
 
 def chains_of(path):
-    chains, current = [], None
+    header, chains = [], []
     for line in open(path):
-        if line.startswith("chain "):
-            current = [line, []]
-            chains.append(current)
+        if line.startswith("#"):
+            header.append(line)
+        elif line.startswith("chain "):
+            chains.append([line, []])
         elif line.strip():
-            current[1].append(line)
-    return chains
+            chains[-1][1].append(line)
+    return header, chains
+
+
+def write_chains(path, header, chains):
+    with open(path, "w") as out:
+        out.writelines(header)
+        for line, flops in chains:
+            words = line.split()
+            words[-1] = str(len(flops))
+            out.write(" ".join(words) + "\n")
+            out.writelines(flops)
 
 
 def instance_block(lines, name):
-    escaped = "\\" + name.replace("\\", "") + " "
+    escaped = "\\" + name.strip() + " "
     for index, line in enumerate(lines):
         if re.match(r"\s*sg13g2_sdf\w+\s", line) and escaped in line:
             end = index
             while not lines[end].rstrip().endswith(");"):
                 end += 1
             return index, end
-    sys.exit(f"no scan flop {name} in the netlist")
+    sys.exit(f"no scan flop {name.strip()} in the netlist")
 
 
 def scan_net(lines, block):
@@ -37,14 +48,14 @@ def scan_net(lines, block):
 
 
 # the scan input of one flop tied to the net that feeds the flop before it, so the chain is one
-# flop shorter than its list says
+# flop shorter than its order says
 def bypass(args):
-    chain, flops = chains_of(args.chains)[args.chain]
+    flops = chains_of(args.order)[1][args.chain][1]
     if not 0 < args.position < len(flops):
         sys.exit(f"chain {args.chain} has {len(flops)} flops")
     lines = open(args.netlist).read().split("\n")
-    earlier = scan_net(lines, instance_block(lines, flops[args.position - 1].strip()))[1]
-    index, old = scan_net(lines, instance_block(lines, flops[args.position].strip()))
+    earlier = scan_net(lines, instance_block(lines, flops[args.position - 1]))[1]
+    index, old = scan_net(lines, instance_block(lines, flops[args.position]))
     lines[index] = lines[index].replace(f".SCD({old})", f".SCD({earlier})")
     open(args.out, "w").write("\n".join(lines))
     print(f"{flops[args.position].strip()}: SCD {old} -> {earlier}")
@@ -53,40 +64,48 @@ def bypass(args):
 # the scan inputs of the flops at one position of two chains exchanged, so both chains cross over
 # there with their lengths unchanged
 def swap(args):
-    chains = chains_of(args.chains)
+    chains = chains_of(args.order)[1]
     first, second = chains[args.chain][1], chains[(args.chain + 1) % len(chains)][1]
     if not 0 < args.position < min(len(first), len(second)):
         sys.exit("position beyond the chains")
     lines = open(args.netlist).read().split("\n")
-    index_a, net_a = scan_net(lines, instance_block(lines, first[args.position].strip()))
-    index_b, net_b = scan_net(lines, instance_block(lines, second[args.position].strip()))
+    index_a, net_a = scan_net(lines, instance_block(lines, first[args.position]))
+    index_b, net_b = scan_net(lines, instance_block(lines, second[args.position]))
     lines[index_a] = lines[index_a].replace(f".SCD({net_a})", f".SCD({net_b})")
     lines[index_b] = lines[index_b].replace(f".SCD({net_b})", f".SCD({net_a})")
     open(args.out, "w").write("\n".join(lines))
     print(f"{first[args.position].strip()} and {second[args.position].strip()}: SCD exchanged")
 
 
-# one flop moved from the end of one chain's list to the end of the next one's, with both lengths
-# adjusted, so the list reads well but gives two wrong lengths
+# one flop moved from the end of one chain's order to the end of the next one's, with both lengths
+# adjusted, so the file reads well but gives two wrong lengths
 def lengths(args):
-    chains = chains_of(args.chains)
+    header, chains = chains_of(args.order)
     giver, taker = chains[args.chain], chains[(args.chain + 1) % len(chains)]
     taker[1].append(giver[1].pop())
-    with open(args.out, "w") as out:
-        for header, flops in chains:
-            words = header.split()
-            words[-1] = str(len(flops))
-            out.write(" ".join(words) + "\n")
-            out.writelines(flops)
-    print(f"{giver[0].split()[1]} and {taker[0].split()[1]}: one flop moved")
+    write_chains(args.out, header, chains)
+    print(f"{taker[1][-1].strip()} moved from chain {giver[0].split()[1]} to chain {taker[0].split()[1]}")
+
+
+# two flops of one chain exchanged in the order, with the netlist and every length unchanged
+def order(args):
+    header, chains = chains_of(args.order)
+    flops = chains[args.chain][1]
+    first, second = args.position, args.other
+    if not 0 <= first < second < len(flops):
+        sys.exit(f"chain {args.chain} has {len(flops)} flops")
+    flops[first], flops[second] = flops[second], flops[first]
+    write_chains(args.out, header, chains)
+    print(f"chain {args.chain}: {flops[second].strip()} at {first} and {flops[first].strip()} at {second} exchanged")
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["bypass", "swap", "lengths"])
-parser.add_argument("--chains", required=True)
+parser.add_argument("fault", choices=["bypass", "swap", "lengths", "order"])
+parser.add_argument("--order", required=True, help="the level's chain order")
 parser.add_argument("--netlist")
 parser.add_argument("--chain", type=int, default=2)
 parser.add_argument("--position", type=int, default=700)
+parser.add_argument("--other", type=int, default=1200)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
-{"bypass": bypass, "swap": swap, "lengths": lengths}[args.fault](args)
+{"bypass": bypass, "swap": swap, "lengths": lengths, "order": order}[args.fault](args)
