@@ -56,6 +56,8 @@ endif
 include mk/layout_checks.mk
 include mk/ir_maps.mk
 include mk/pictures.mk
+include mk/antenna.mk
+include mk/scan_order.mk
 
 synth: $(SYNTH_NETLIST_iqf_link) $(SYNTH_NETLIST_iqf_top)
 
@@ -94,6 +96,7 @@ signoff: route
 	$(MAKE) signoff-shift
 	$(MAKE) ir-maps
 	$(MAKE) -k project-checks
+	$(MAKE) handoff
 
 signoff-iqf_link signoff-iqf_top: signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -111,7 +114,8 @@ signoff-shift:
 	test $$(grep -c -E '^PASS +(power|ir|grid)' $(SIGNOFF_OUT)/iqf_link_shift.log $(SIGNOFF_OUT)/iqf_top_shift.log | awk -F: '{n += $$2} END {print n}') -eq 6
 
 project-checks: layout-targets ir-maps-negative scan-sim scan-sim-negative reset-sim reset-sim-negative \
-  flat-timing flat-timing-negative clock-tree-check clock-tree-check-negative stagger-check stagger-check-negative
+  flat-timing flat-timing-negative clock-tree-check clock-tree-check-negative stagger-check stagger-check-negative \
+  antenna-strict
 
 # continuous integration
 CI := $(BUILD)/ci
@@ -136,6 +140,8 @@ endif
 ci-top: $(BUILD)/iqf_top/early.pass
 
 include mk/timing_checks.mk
+include mk/handoff.mk
+include tools/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/iqf_link $(BUILD)/iqf_top $(BUILD)/sweep $(CI)

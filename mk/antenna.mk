@@ -1,0 +1,47 @@
+# The kit's antenna deck counts a gate as protected when any diode shares its net, even one that only a
+# higher metal joins, so the nets that cross into the partitions pass it while the sign-off's abstract
+# of the partition has no antenna values. The stricter copy, made from the kit's deck at build time,
+# takes no diode as protection and reads each gate's own ratio, with the diode's area counted where it
+# has one.
+ANTENNA := $(BUILD)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_KLAYOUT ?= klayout
+ANTENNA_THREADS ?= 4
+ANTENNA_PYTHON ?= $(PYTHON_EXE)
+
+.PHONY: antenna-strict antenna-strict-negative
+
+$(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 4 || { echo "antenna: the kit's deck no longer takes the edits"; rm -f $@; exit 1; }
+
+# $(call antenna_run,GDS,NAME) writes $(ANTENNA)/NAME.lyrdb and its log
+antenna_run = $(ANTENNA_KLAYOUT) -b -r $(ANTENNA)/strict.drc -rd input=$(1) -rd topcell=iqf_top \
+  -rd report=$(ANTENNA)/$(2).lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA)/$(2).log 2>&1
+
+$(ANTENNA)/iqf_top.lyrdb: $(BUILD)/iqf_top/final.gds $(ANTENNA)/strict.drc
+	rm -f $@
+	$(call antenna_run,$<,iqf_top) || { tail -20 $(ANTENNA)/iqf_top.log; exit 1; }
+
+$(BUILD)/iqf_top/antenna_strict.pass: $(ANTENNA)/iqf_top.lyrdb scripts/antenna_markers.py
+	$(PYTHON) scripts/antenna_markers.py $< --label "iqf_top final.gds" > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+antenna-strict: $(BUILD)/iqf_top/antenna_strict.pass
+
+# the same layout without the diodes beside the partitions' inputs must fail
+$(ANTENNA)/no_diodes.gds: $(BUILD)/iqf_top/final.gds tests/cases/antenna_faults.py
+	$(ANTENNA_PYTHON) tests/cases/antenna_faults.py $< $@
+
+$(ANTENNA)/negative.pass: $(ANTENNA)/no_diodes.gds $(ANTENNA)/strict.drc scripts/antenna_markers.py
+	$(call antenna_run,$<,no_diodes) || { tail -20 $(ANTENNA)/no_diodes.log; exit 1; }
+	if $(PYTHON) scripts/antenna_markers.py $(ANTENNA)/no_diodes.lyrdb --label "no diodes" > $@.new; then \
+	  echo "antenna-strict-negative: the layout without diodes passed"; rm -f $@.new; exit 1; fi
+	grep -q 'markers (.*Ant\.b_' $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+antenna-strict-negative: $(ANTENNA)/negative.pass
