@@ -2,6 +2,7 @@ BUILD := build
 PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
+CHECK_JOBS ?= 3
 export PDK_ROOT ?= /opt/pdk
 
 LEVELS := iqf_link iqf_top
@@ -45,6 +46,7 @@ endef
 include tools/synth.mk
 include tools/sim.mk
 include tools/sim_checks.mk
+include mk/partition_extract.mk
 ifneq ($(wildcard tools/layout.mk),)
 include tools/layout.mk
 include tools/ci.mk
@@ -95,7 +97,7 @@ signoff: route
 	$(MAKE) signoff-iqf_top
 	$(MAKE) signoff-shift
 	$(MAKE) ir-maps
-	$(MAKE) -k project-checks
+	$(MAKE) -k -j $(CHECK_JOBS) project-checks
 	$(MAKE) handoff
 
 signoff-iqf_link signoff-iqf_top: signoff-%:
@@ -115,7 +117,7 @@ signoff-shift:
 
 project-checks: layout-targets ir-maps-negative scan-sim scan-sim-negative reset-sim reset-sim-negative \
   flat-timing flat-timing-negative clock-tree-check clock-tree-check-negative stagger-check stagger-check-negative \
-  antenna-strict
+  flat-hierarchy flat-hierarchy-negative antenna-strict
 
 # continuous integration
 CI := $(BUILD)/ci

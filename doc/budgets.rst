@@ -232,3 +232,23 @@ timed like the link ports (0 to 4.1 ns), so that no path is left
 unconstrained, each against the clock of its chain's flops. The top's last
 chain (``scan_in[19]`` to ``scan_out[19]``) holds the register port's flops and
 is timed against ``clk_reg``, the other chains against ``clk_core``.
+
+Hierarchical timing margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is laid out and signed off against the partition's routed timing views,
+one for each corner, each written from the partition's sign-off extraction at
+that corner and without driving cells at the ports. The top's slack may then be
+better than flat timing of both levels, with the same Liberty, by at most
+0.02 ns at any endpoint of the top and on any path through a partition input.
+
+The remainder comes from splitting each boundary net at the partition's pin.
+The view's clock-to-output tables take the top's net as a lumped load, without
+the shielding of its resistance, so early arrivals come a few picoseconds late.
+The top sees the partition's clock and input pins as lumped capacitances, which
+moves its own tree by a few picoseconds, and the reference register of a port
+budget, taken nearest the mean clock arrival, can differ between the two
+analyses. The largest remainder measured was 0.018 ns (hold at the slow corner,
+at ``link2_tx_data[14]``, ``runs/flat_vs_hierarchy.rst``), and the margin is
+that figure rounded up. ``make flat-hierarchy`` compares every such slack in
+``func`` at the slow and fast corners.

@@ -71,7 +71,7 @@ HANDOFF_ROUTED := $(BUILD)/iqf_link/routed
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 $(HANDOFF_WORK)/iqf_link/views.stamp: FORCE
-	$(call stamp,$(BUILD)/iqf_link/final.odb $(BUILD)/iqf_link/final.spef $(HANDOFF_ROUTED)/iqf_link.lef \
+	$(call stamp,$(BUILD)/iqf_link/final.odb $(PARTITION_RC_FILES) $(HANDOFF_ROUTED)/iqf_link.lef \
 	  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_ROUTED)/iqf_link_$(corner).lib $(HANDOFF_ROUTED)/views_$(corner).stamp) \
 	  $(HANDOFF_RUNS)/iqf_top/report.json,routed views)
 

@@ -11,7 +11,8 @@ CLOCK_MAX_INSERTION := 5.1
 CLOCK_MAX_SKEW := 0.8
 STAGGER_MIN_STEP := 3.0
 
-.PHONY: flat-timing clock-tree-check stagger-check flat-timing-negative clock-tree-check-negative stagger-check-negative
+.PHONY: flat-timing clock-tree-check stagger-check flat-timing-negative clock-tree-check-negative stagger-check-negative \
+  flat-hierarchy flat-hierarchy-negative
 
 # Each level's netlist and its parasitics at every corner, from the sign-off extraction of its final layout.
 # The layout is read as it stands and is never rebuilt from here.
@@ -34,7 +35,7 @@ FLAT_INPUTS = FLAT_TOP_NETLIST=$(FLAT)/iqf_top/layout/final.v FLAT_LINK_NETLIST=
 # where that is not 0
 flat_session = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_THREADS=$(THREADS) $(FLAT_INPUTS) $(5) \
   timeout $(FLAT_TIMEOUT) $(FLAT_STA) -no_splash -exit scripts/$(1).tcl > $(4) 2>&1; status=$$?; \
-  line=$$(grep -E '^(flat|flat timing|clock tree|stagger) [a-z]+ [a-z]+: ' $(4) | tail -1); \
+  line=$$(grep -E '^(flat|flat timing|flat hierarchy|clock tree|stagger) [a-z]+ [a-z]+: ' $(4) | tail -1); \
   echo "$${line:-$(1) $(2) $(3): FAIL: no summary in $(4)}$$(test $$status -eq 0 || echo " (exit $$status)")"
 
 # A session's verdict is kept like its inputs' results. One that ended without a summary (a crash or a
@@ -74,6 +75,30 @@ $(BUILD)/iqf_top/flat_timing.pass: $(foreach session,$(FLAT_TIMING_SESSIONS),$(F
 
 flat-timing: $(BUILD)/iqf_top/flat_timing.pass
 
+# Flat timing against the top's own, which reads the partition's routed views: at every endpoint of the top
+# and through every input of each partition, the views may not be more optimistic than the margin. The
+# views are read as they stand and are never rebuilt from here.
+HIERARCHY_VIEWS ?= $(BUILD)/iqf_link/routed
+HIERARCHY_MARGIN := 0.02
+HIERARCHY_SESSIONS := func_slow func_fast
+HIERARCHY_SETTINGS = FLAT_SLACKS=$(FLAT)/hierarchy/flat/$*.table FLAT_LINK_VIEWS=$(HIERARCHY_VIEWS) FLAT_MAX_OPTIMISM=$(HIERARCHY_MARGIN)
+
+$(FLAT)/hierarchy/views.stamp: FORCE
+	$(call stamp,$(foreach corner,$(FLAT_CORNERS),$(HIERARCHY_VIEWS)/iqf_link_$(corner).lib),views)
+
+.PRECIOUS: $(FLAT)/hierarchy/views.stamp
+
+$(FLAT)/hierarchy/flat/%.result: scripts/flat_hierarchy.tcl $(FLAT_DEPENDS)
+	$(call flat_result,flat_hierarchy,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),FLAT_SLACKS=$(FLAT)/hierarchy/flat/$*.table)
+
+$(FLAT)/hierarchy/views/%.result: $(FLAT)/hierarchy/flat/%.result $(FLAT)/hierarchy/views.stamp
+	$(call flat_result,flat_hierarchy,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(HIERARCHY_SETTINGS))
+
+$(BUILD)/iqf_top/flat_hierarchy.pass: $(foreach session,$(HIERARCHY_SESSIONS),$(FLAT)/hierarchy/views/$(session).result)
+	$(call flat_verdict,$^)
+
+flat-hierarchy: $(BUILD)/iqf_top/flat_hierarchy.pass
+
 # core clock's insertion delay and skew over both levels, in func
 $(FLAT)/clock_tree/%.result: scripts/clock_tree.tcl $(FLAT_DEPENDS)
 	$(call flat_result,clock_tree,func,$*,FLAT_MAX_INSERTION=$(CLOCK_MAX_INSERTION) FLAT_MAX_SKEW=$(CLOCK_MAX_SKEW))
@@ -103,6 +128,19 @@ $(BUILD)/iqf_top/flat_timing_negative.pass: scripts/flat_timing.tcl tests/cases/
 	@mv $@.new $@
 
 flat-timing-negative: $(BUILD)/iqf_top/flat_timing_negative.pass
+
+# bad inputs: the placed partition's views, and a flat table that lacks an entry
+HIERARCHY_TABLE := $(FLAT)/hierarchy/flat/func_slow.table
+
+$(BUILD)/iqf_top/flat_hierarchy_negative.pass: scripts/flat_hierarchy.tcl $(FLAT)/hierarchy/flat/func_slow.result
+	@rm -f $@.new
+	@mkdir -p $(FLAT)/cases
+	$(call flat_negative,placed_views,flat_hierarchy,func,slow,FLAT_SLACKS=$(HIERARCHY_TABLE) FLAT_LINK_VIEWS=$(BUILD)/iqf_link FLAT_MAX_OPTIMISM=$(HIERARCHY_MARGIN),FAIL \(margin [0-9.]+ ns\): [0-9]+ compared. [1-9][0-9]* optimistic)
+	@head -n -1 $(HIERARCHY_TABLE) > $(FLAT)/cases/short.table
+	$(call flat_negative,short_table,flat_hierarchy,func,slow,FLAT_SLACKS=$(FLAT)/cases/short.table FLAT_LINK_VIEWS=$(HIERARCHY_VIEWS) FLAT_MAX_OPTIMISM=$(HIERARCHY_MARGIN),FAIL \(margin [0-9.]+ ns\): .* 1 unmatched)
+	@mv $@.new $@
+
+flat-hierarchy-negative: $(BUILD)/iqf_top/flat_hierarchy_negative.pass
 
 # bad input: limits under the measured figures
 $(BUILD)/iqf_top/clock_tree_negative.pass: scripts/clock_tree.tcl $(FLAT_DEPENDS)

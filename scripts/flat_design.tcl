@@ -37,10 +37,19 @@ lassign [dict get $views $corner] cell_view memory_view rc_view
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set liberty [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$memory_view.lib]
+# FLAT_LINK_VIEWS names a folder of the partition's timing views, which then stand in for its netlist
+# and parasitics, as in the top's sign-off run
+set hierarchical [expr {[info exists ::env(FLAT_LINK_VIEWS)] && $::env(FLAT_LINK_VIEWS) ne ""}]
 set top_spef $::env(FLAT_TOP_RC)/$rc_view.spef
-set link_spef $::env(FLAT_LINK_RC)/$rc_view.spef
 set sdc flow/sdc/iqf_top_$mode.sdc
-foreach path [concat $liberty [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_LINK_NETLIST) $top_spef $link_spef $sdc]] {
+if {$hierarchical} {
+  set link_view $::env(FLAT_LINK_VIEWS)/iqf_link_$corner.lib
+  set link_inputs [list $link_view]
+} else {
+  set link_spef $::env(FLAT_LINK_RC)/$rc_view.spef
+  set link_inputs [list $::env(FLAT_LINK_NETLIST) $link_spef]
+}
+foreach path [concat $liberty $link_inputs [list $::env(FLAT_TOP_NETLIST) $top_spef $sdc]] {
   require_file $path
 }
 if {[llength $flat_failures]} {
@@ -50,13 +59,19 @@ if {[llength $flat_failures]} {
 
 # both levels, the partition as a module of its own
 foreach file $liberty { read_step "liberty [file tail $file]" [list read_liberty $file] }
-read_step "netlist of the partition" [list read_verilog $::env(FLAT_LINK_NETLIST)]
+if {$hierarchical} {
+  read_step "view of the partition" [list read_liberty $link_view]
+} else {
+  read_step "netlist of the partition" [list read_verilog $::env(FLAT_LINK_NETLIST)]
+}
 read_step "netlist of the top" [list read_verilog $::env(FLAT_TOP_NETLIST)]
 read_step "link" {link_design -no_black_boxes iqf_top}
 
 read_step "parasitics of the top" [list read_spef $top_spef]
-foreach index {0 1 2 3} {
-  read_step "parasitics of u_link$index" [list read_spef -path u_link$index $link_spef]
+if {!$hierarchical} {
+  foreach index {0 1 2 3} {
+    read_step "parasitics of u_link$index" [list read_spef -path u_link$index $link_spef]
+  }
 }
 
 # every driver with a load carries parasitics; the SRAMs' unused read ports drive nothing
@@ -92,7 +107,9 @@ proc keep_top_registers {command code result op} {
     }
   }
 }
-trace add execution source leave keep_top_registers
+if {!$hierarchical} {
+  trace add execution source leave keep_top_registers
+}
 
 set clock_tree_built 1
 # the shift constraints set the skid gates' GATE to 1 against the propagated 0 (see below)
@@ -125,7 +142,7 @@ proc mean_of {pins} {
   set times [lmap corners [dict values $pins] { lindex [dict values $corners] 0 }]
   expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}
 }
-set all_levels [::clock_arrival::latencies_all_levels]
+set all_levels [expr {$hierarchical ? [::clock_arrival::latencies] : [::clock_arrival::latencies_all_levels]}]
 foreach clock [dict keys $all_levels] {
   set pins [dict get $all_levels $clock]
   set top_pins [dict filter $pins script {pin corners} { expr {![string match u_link* [get_full_name $pin]]} }]

@@ -125,7 +125,13 @@ def signed_off(options):
 # The partition's hand-off views are the routed views that the top was laid out and signed off against.
 def views(options):
     level, layout, routed = options.level, options.layout, options.routed
-    database = {name: sha256(os.path.join(layout, name)) for name in ("final.odb", "final.spef")}
+    database = {"final.odb": sha256(os.path.join(layout, "final.odb"))}
+    extraction = os.path.join(layout, "extract", "parasitics")
+    for name in sorted(os.listdir(extraction)) if os.path.isdir(extraction) else []:
+        if name.endswith(".spef"):
+            database[name] = sha256(os.path.join(extraction, name))
+    if len(database) < 2:
+        fail(f"no sign-off extraction of the partition in {extraction}")
     files = [f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in options.view_corners]
     for corner in options.view_corners:
         stamp = os.path.join(routed, f"views_{corner}.stamp")
@@ -140,7 +146,7 @@ def views(options):
                     made_from[os.path.basename(words[1])] = words[0]
         for name, digest in database.items():
             if made_from.get(name) != digest:
-                fail(f"{view} was not made from the current {layout}/{name}")
+                fail(f"{view} was not made from the current {name} of {layout}")
         if os.path.getmtime(view) < os.path.getmtime(stamp):
             fail(f"{view} is older than the stamp of its inputs")
 

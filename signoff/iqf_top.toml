@@ -10,6 +10,20 @@ synth = "$build/iqf_top/synth.v"
 def = "$build/iqf_top/final.def"
 gds = "$build/iqf_top/final.gds"
 
+# Sign-off times the standard cells with the kit's Liberty, the revision that synthesis, layout and the
+# partition's views read, in place of the flow platform's older copy, whose input capacitances are lower.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/iqf_top_func.sdc"]

@@ -12,6 +12,17 @@ if {![dict exists $view_libs $corner]} {
 }
 set view_dir $build_dir/routed
 
+# Each view reads the sign-off extraction of its own corner (max RC at slow, min RC at fast), since the
+# flow's own extraction is nominal and left the views optimistic against flat timing.
+set rc_dir [setting LAYOUT_VIEW_RC $build_dir/extract/parasitics]
+set rc_file $rc_dir/[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].spef
+if {![file readable $rc_file]} {
+  error "views: no sign-off extraction $rc_file"
+}
+if {[file mtime $rc_file] < [file mtime $build_dir/final.odb]} {
+  error "views: $rc_file is older than $build_dir/final.odb"
+}
+
 set_thread_count $thread_count
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -31,5 +42,5 @@ proc set_driving_cell {args} {}
 read_built_constraints
 rename set_driving_cell {}
 rename set_driving_cell_as_written set_driving_cell
-read_spef $build_dir/final.spef
+read_spef $rc_file
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib

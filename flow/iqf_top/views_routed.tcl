@@ -31,5 +31,15 @@ proc set_driving_cell {args} {}
 read_built_constraints
 rename set_driving_cell {}
 rename set_driving_cell_as_written set_driving_cell
-read_spef $build_dir/final.spef
+
+# the sign-off extraction of the view's own corner, as for the partition's views
+set rc_dir [setting LAYOUT_VIEW_RC $build_dir/extract/parasitics]
+set rc_file $rc_dir/[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].spef
+if {![file readable $rc_file]} {
+  error "views: no sign-off extraction $rc_file"
+}
+if {[file mtime $rc_file] < [file mtime $build_dir/final.odb]} {
+  error "views: $rc_file is older than $build_dir/final.odb"
+}
+read_spef $rc_file
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
