@@ -23,17 +23,29 @@ report_tree_balance cts
 
 # The builder balances each partition's pin against the late end of its view's clock tree path, which
 # leaves the partition's registers ahead of the top's on average. Buffers at the pin take up that offset,
-# since the port budgets count from the mean at both levels.
+# since the port budgets count from the mean at both levels. A buffer that would leave the pin further
+# from the mean than it found it is taken out again, since one buffer's delay follows the pin's load.
 set top_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk_core] slow]]
 set link_mean [lindex [dict get $partition_latency slow] 1]
 foreach link [lsort [get_cells -hier -filter "ref_name == $partition"]] {
   set pin [get_pins [get_full_name $link]/clk]
-  set steps [expr {max(0, round(($top_mean - $link_mean - [pin_arrival $pin slow]) / $trim_step))}]
-  for {set step 0} {$step < $steps} {incr step} {
-    set name [get_full_name $link]_clk_trim
-    set_dont_touch [insert_buffer -buffer_cell $trim_cell -load_pins [list $pin] -buffer_name $name -net_name $name]
+  set name [get_full_name $link]_clk_trim
+  set trims 0
+  while {[set ahead [expr {$top_mean - $link_mean - [pin_arrival $pin slow]}]] >= $trim_step / 2} {
+    set trim [insert_buffer -buffer_cell $trim_cell -load_pins [list $pin] -buffer_name $name -net_name $name]
+    estimate_parasitics -placement
+    set after [expr {$top_mean - $link_mean - [pin_arrival $pin slow]}]
+    if {abs($after) >= abs($ahead)} {
+      puts [format "tree: a trim buffer at %s would move it from %.3f to %.3f ns off the mean, taken out" \
+        [get_full_name $pin] $ahead $after]
+      remove_buffers [get_full_name $trim]
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch $trim
+    incr trims
   }
-  puts "tree: $steps trim buffers at [get_full_name $pin]"
+  puts "tree: $trims trim buffers at [get_full_name $pin]"
 }
 
 # In shift the register port's flops and the top's other flops form one group on one tap of the delay

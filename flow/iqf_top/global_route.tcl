@@ -73,6 +73,17 @@ check_placement -verbose
 
 puts "antennas: [llength $pins] diodes at the partitions' inputs"
 
+# Routing around the diodes lengthens a few long nets of the strip past their slew and load limits. One
+# more repair takes them up, and leaves the partitions' input nets and their diodes as they are.
+set pin_nets [get_nets [lsort -unique [lmap iterm $pins { [$iterm getNet] getName }]]]
+set_dont_touch $pin_nets
+global_route -start_incremental
+repair_design
+join_regions
+detailed_placement
+global_route -end_incremental
+unset_dont_touch $pin_nets
+
 # antennas of the top's own nets: diodes where a bridge to a higher layer cannot cure the net
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 join_regions

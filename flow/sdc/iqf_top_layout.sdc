@@ -9,9 +9,9 @@ source [file join [file dirname [info script]] iqf_top_core_ports.sdc]
 source [file join [file dirname [info script]] iqf_top_resets.sdc]
 
 # Register handshake, bounded as in the functional modes. In shift both sides run on the top group's
-# clk_test, and the core side's gated tree reaches its registers up to 0.3 ns after the register side's,
-# so here the paths from the register side take a floor of 0.5 ns of data path delay that hold repair
-# meets, in place of the functional modes' missing hold check.
+# clk_test through their own trees, which reach their registers a few tenths of a nanosecond apart in
+# either order, so here every crossing takes a floor of 0.5 ns of data path delay that hold repair meets,
+# in place of the functional modes' missing hold check.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins u_reg_port.u_req_sync.stage1*/D]
 set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins u_reg_port.u_req_sync.stage1*/D]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins u_reg_port.u_reg_reset_sync.stage1*/D]
@@ -19,11 +19,11 @@ set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins u_reg_port.core_*/D]
 set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins u_reg_port.core_*/D]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_ack_sync.stage1*/D]
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_reg_port.u_ack_sync.stage1*/D]
+set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_ack_sync.stage1*/D]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage1*/D]
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage1*/D]
+set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage1*/D]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_reg_port.reg_rdata*/D u_reg_port.reg_err*/D}]
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_reg_port.reg_rdata*/D u_reg_port.reg_err*/D}]
+set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_reg_port.reg_rdata*/D u_reg_port.reg_err*/D}]
 
 # scan_en and test_mode stay free here, so that placement and repair see the shift paths at the core period.
 # Both change only while every clock is stopped, so they take no budget and are timed only into the core
