@@ -54,12 +54,13 @@ $(BACKEND_BUILD)/final.gds: $(BACKEND_BUILD)/final.def scripts/merge_gds.py $(GD
 	  || { tail -20 $(BACKEND_BUILD)/gds.log; rm -f $@; exit 1; }
 	grep -q '^merge_gds: iqf_link' $(BACKEND_BUILD)/gds.log || { tail -20 $(BACKEND_BUILD)/gds.log; rm -f $@; exit 1; }
 
-# the routed partition's timing views, each corner in a session of its own; the slow one writes the LEF
+# the routed partition's timing views, each corner in a session of its own from the sign-off extraction
+# (mk/partition_extract.mk, included first); the slow one writes the LEF
 ROUTED_VIEWS := $(BACKEND_BUILD)/routed/iqf_link.lef $(foreach corner,$(VIEW_CORNERS),$(BACKEND_BUILD)/routed/iqf_link_$(corner).lib)
 
 define routed_view
-$(BACKEND_BUILD)/routed/views_$(1).stamp: $(BACKEND_BUILD)/final.odb FORCE
-	$$(call stamp,$(BACKEND_BUILD)/final.odb $(BACKEND_BUILD)/final.spef flow/iqf_link/views_routed.tcl $(BACKEND_COMMON) $(wildcard flow/sdc/iqf_link_*.sdc),$(LAYPNR_VERSION) $(LAYOUT_SDC_iqf_link) $(1))
+$(BACKEND_BUILD)/routed/views_$(1).stamp: $(BACKEND_BUILD)/final.odb $(PARTITION_RC_FILES) FORCE
+	$$(call stamp,$(BACKEND_BUILD)/final.odb $(PARTITION_RC_FILES) flow/iqf_link/views_routed.tcl $(BACKEND_COMMON) $(wildcard flow/sdc/iqf_link_*.sdc),$(LAYPNR_VERSION) $(LAYOUT_SDC_iqf_link) $(1))
 
 $(BACKEND_BUILD)/routed/iqf_link_$(1).lib: $(BACKEND_BUILD)/routed/views_$(1).stamp
 	$(backend_env) LAYOUT_STAGE=flow/iqf_link/views_routed.tcl LAYOUT_CORNER=$(1) LAYOUT_CHECKS= \
