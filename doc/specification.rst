@@ -533,9 +533,11 @@ registers toggle in shift.
 Test protocol
 ~~~~~~~~~~~~~
 
-In shift ``clk_core`` is held low. Both ``clk_core`` and ``clk_test`` are
-stopped low for at least 80 ns before and after every change of ``scan_en``, so
-the clock muxes switch only with both inputs low. The last group's pulse ends
+In shift ``clk_core`` and ``clk_reg`` are held low. All three clocks
+(``clk_core``, ``clk_reg`` and ``clk_test``) are stopped low for at least 80 ns
+before and after every change of ``scan_en`` or ``test_mode``, so the clock
+muxes, including the one that gives the top's register-port flops
+``clk_reg`` or the delayed test clock, switch only with both inputs low. The last group's pulse ends
 about 57 ns after the ``clk_test`` edge at the slow corner.
 
 A stagger step is 15 ``sg13g2_dlygate4sd3_1`` cells: 3.6 to 3.7 ns at the fast
