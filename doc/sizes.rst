@@ -94,7 +94,7 @@ where they stand. The links' regions then fill to 45% (links 0 and 3) and 56%
 
 The floorplan check (``scripts/check_floorplan.tcl``, run by ``make check``)
 holds each placed layout within 3 points of its utilization target divided by
-the routing factor (43.5% and 46.8%), and checks
+the routing factor (43.5% and 45.7%), and checks
 the SRAM halos, the macro orientations, the pin sides, the routing layers
 against the locked limits, the power taps and straps, and the scan chains. At
 the top it also checks that each link's tables, slices and shift gates lie
@@ -102,7 +102,7 @@ within its partition's span and half a channel, and that the register port,
 timer and clock entry lie within 300 um of the middle. The layout target check
 (``scripts/layout_targets.tcl``, run by ``make layout-targets``) measures the
 routed layout, fill aside, against the targets themselves. The results of
-``make check`` and ``make layout-targets`` at fb32735 are below.
+``make check`` and ``make layout-targets`` at f35c69b are below.
 
 .. list-table:: Utilization
    :header-rows: 1
@@ -118,12 +118,12 @@ routed layout, fill aside, against the targets themselves. The results of
      - 609,898 um2
      - 47.9%
    * - top strip
-     - 1,133,927 um2
-     - 526,259 um2 (46.4%)
-     - 590,529 um2
-     - 52.1%
+     - 1,131,641 um2
+     - 524,841 um2 (46.4%)
+     - 594,840 um2
+     - 52.6%
 
-The port column holds a further 19,361 um2 of the top's cells after routing.
+The port column holds a further 20,508 um2 of the top's cells after routing.
 
 Cell counts
 ^^^^^^^^^^^
@@ -137,7 +137,7 @@ over its estimate, mostly from the eight carriers' tables and accumulators in
 each direction (6,031 flops). The top's own logic holds a shift gate at every
 partition pin that shift must hold still (5,260 cells) and the carrier tables
 of the four links (3,456 flops), neither of which the estimate counted.
-Layout then adds the cells listed below (``make layout-targets`` at 3ad5dda).
+Layout then adds the cells listed below (``make layout-targets`` at f35c69b).
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -159,19 +159,19 @@ Layout then adds the cells listed below (``make layout-targets`` at 3ad5dda).
      - 1,267
    * - clock tree buffers
      - 1,148
-     - 1,568
+     - 1,545
    * - hold buffers
      - 2,232
-     - 1,392
+     - 1,563
    * - buffers for fan-out, slew and timing repair and the reset and scan-enable trees, net of resized logic
      - 2,408
-     - 4,593
+     - 4,754
    * - diodes, at the partitions' inputs at the top
      - 1
      - 4,316
    * - routed
      - 29,043
-     - 32,907
+     - 33,216
 
 Fill, decap and the SRAMs are not counted.
 

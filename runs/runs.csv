@@ -61,3 +61,7 @@ iqf_top,pitch100,2026-12-26,7f77ec5+,global_route,-1.88,-10.85,0.12,0,n/a,,strap
 iqf_top,vdd_first,2026-12-26,07ac827,finish,0.00,0.00,0.10,0,0,608183,strip straps start with VDD; slow 0.676/0.334 fast 2.903/0.099; drop VDD 0.46% VSS 0.69%
 iqf_link,signoff_freeze,2026-12-25,ce9bb56,signoff,0.00,0.00,0.08,0,0,609898,SIGNOFF PASS 28 checks; setup 0.702 hold 0.082; drop 0.09%; shift power 10.279 mW drop 0.03%
 iqf_top,signoff_freeze,2026-12-26,07ac827,signoff,0.00,0.00,0.12,0,0,608183,SIGNOFF PASS 30 checks; setup 0.426 hold 0.123; drop 0.69%; shift power 52.364 mW drop 0.42%
+iqf_top,fixed_outline,2026-12-26,3ad5dda,finish,0.00,0.00,0.09,0,0,610449,locked outline 1723.20 x 4845.96; strip 52.2%; slow 0.756/0.255 fast 2.882/0.091; GR congestion in the strip beside links 1 and 2 with free tracks; flat shift hold -0.024 at the ack synchronizer
+iqf_top,signoff_views_grt,2026-12-26,c99c315+,global_route,-0.565,-0.565,-0.002,0,n/a,,views from the sign-off extraction; one trim buffer on link 2's clk pin added 0.55 ns (skew 0.90); reroute after the diodes left two strip nets at 0.66 and 0.70 pF; stopped
+iqf_top,trim_undo_grt,2026-12-26,c99c315+,global_route,0.120,0.00,0.093,0,n/a,,overshooting trim taken out; reroute after the diodes still left 3 slew and 2 load misses; stopped
+iqf_top,repair_after_diodes,2026-12-26,a2e1a29,finish,0.00,0.00,0.077,0,0,615348,repair after the diodes with partition input nets held; GR slow 1.015 fast hold 0.114; extracted slow 1.365/0.284 fast 2.891/0.077; strip 52.6%; sign-off timing with the kit's Liberty setup 1.003 hold 0.055
