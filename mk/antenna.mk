@@ -17,9 +17,11 @@ $(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 4 || { echo "antenna: the kit's deck no longer takes the edits"; rm -f $@; exit 1; }
 
-# $(call antenna_run,GDS,NAME) writes $(ANTENNA)/NAME.lyrdb and its log
-antenna_run = $(ANTENNA_KLAYOUT) -b -r $(ANTENNA)/strict.drc -rd input=$(1) -rd topcell=iqf_top \
-  -rd report=$(ANTENNA)/$(2).lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA)/$(2).log 2>&1
+# $(call antenna_run,GDS,NAME) writes $(ANTENNA)/NAME.lyrdb and its log. The deck takes a relative report
+# path from the GDS's folder, and a report it cannot write still ends with status 0, so both paths are
+# absolute and the report's absence fails the check.
+antenna_run = $(ANTENNA_KLAYOUT) -b -r $(abspath $(ANTENNA))/strict.drc -rd input=$(abspath $(1)) -rd topcell=iqf_top \
+  -rd report=$(abspath $(ANTENNA))/$(2).lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA)/$(2).log 2>&1
 
 $(ANTENNA)/iqf_top.lyrdb: $(BUILD)/iqf_top/final.gds $(ANTENNA)/strict.drc
 	rm -f $@

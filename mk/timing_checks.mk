@@ -86,7 +86,7 @@ HIERARCHY_SETTINGS = FLAT_SLACKS=$(FLAT)/hierarchy/flat/$*.table FLAT_LINK_VIEWS
 $(FLAT)/hierarchy/views.stamp: FORCE
 	$(call stamp,$(foreach corner,$(FLAT_CORNERS),$(HIERARCHY_VIEWS)/iqf_link_$(corner).lib),views)
 
-.PRECIOUS: $(FLAT)/hierarchy/views.stamp
+.PRECIOUS: $(FLAT)/hierarchy/views.stamp $(FLAT)/hierarchy/flat/%.result $(FLAT)/hierarchy/views/%.result
 
 $(FLAT)/hierarchy/flat/%.result: scripts/flat_hierarchy.tcl $(FLAT_DEPENDS)
 	$(call flat_result,flat_hierarchy,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),FLAT_SLACKS=$(FLAT)/hierarchy/flat/$*.table)
