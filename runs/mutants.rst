@@ -6,11 +6,11 @@ three at the partition and six at the top. The bench run ``test=corners`` was
 added for them and catches seven. The other two cannot change any port in a
 legal sequence, for the reasons given below.
 
-The figures come from the mutant check of both levels on the working tree with
-the new run, ``signoff run ... --only mutants -j 4`` into
-``build/h2_mut/so_link`` and ``build/h2_mut/so_top``. Both draws hold the same
-mutants as the freeze runs, since the draw is taken from the frozen RTL. The
-check's bars are 85% of all modules and 70% of control logic.
+The figures come from the mutant check of both levels with the new run, first
+alone (``signoff run ... --only mutants -j 4`` before commit 28a0654) and then
+in the whole runs of release 1.0 at f35c69b (``runs/release.rst``), which gave
+the same counts. Both draws hold the same mutants as the freeze runs, since the
+draw is taken from the frozen RTL.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -24,7 +24,7 @@ check's bars are 85% of all modules and 70% of control logic.
      - 27 of 30, 90%
      - 19 of 20, 95%
    * - ``iqf_link``, as ``dut.u_link0``
-     - ``build/h2_mut/so_link`` (working tree)
+     - release 1.0, whole run
      - 29 of 30, 96.7%
      - 20 of 20, 100%
    * - ``iqf_top``
@@ -32,7 +32,7 @@ check's bars are 85% of all modules and 70% of control logic.
      - 26 of 30, 86.7%
      - 18 of 20, 90%
    * - ``iqf_top``
-     - ``build/h2_mut/so_top`` (working tree)
+     - release 1.0, whole run
      - 30 of 30, 100%
      - 19 of 20, 95%
 
