@@ -10,12 +10,10 @@ supply enters through TopMetal2 taps on the north and south edges. The block
 runs ``clk_core`` at 122.88 MHz and ``clk_reg`` at 50 MHz, and ``clk_test`` at
 25 MHz in shift.
 
-Figures come from two layouts of the top. The sign-off runs at the RTL freeze
-(partition at ce9bb56, top at 07ac827) and the project checks on them at
-32a83f9 were made on an earlier outline of the top, 1,729.44 um wide, whose
-strip was 6.24 um wider. Outline, pins and taps are measured in the DEF of the
-layout of the fixed outline (``build/iqf_top/final.def``, floorplan of 3ad5dda),
-which has not been signed off yet. The partition's layout is the same in both.
+Figures come from release 1.0, the ``make signoff`` run from a fresh clone of
+f35c69b and the release runs of both levels on the same layouts
+(``runs/release.rst``). Outline, pins and taps are measured in that layout's
+DEF, whose floorplan and grid are those of 3ad5dda.
 
 Hand-off views
 --------------
@@ -47,8 +45,8 @@ instantiates the partition and its SPEF stops at the partition's pins.
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
        ``fast_1p32V_m40C``
-     - the final database, its SPEF and the layout constraints (top), or
-       the routed views (partition)
+     - the final database, the sign-off SPEF of the corner and the layout
+       constraints (top), or the routed views (partition)
    * - ``LEVEL.v``, ``LEVEL_pg.v``
      - final netlist without and with supply pins, scan chains stitched
      - the final database
@@ -82,6 +80,76 @@ exceptions that name internal pins (the register handshake's bounds and the
 false paths from ``scan_en`` and ``test_mode``), so they can be pessimistic on
 those paths. Shift is timed with the netlists, the parasitics and the ``shift``
 constraints.
+
+Each timing view reads the sign-off extraction of its own corner. The top's
+slow view was compared with flat timing of both levels on the same port paths
+(``make port-arcs`` in the release clone), with no driving cell, ideal input
+slews, 10 fF loads, the 5% derates and no clock uncertainty on both sides.
+The two agree within 8 ps.
+
+.. list-table:: Top's slow view against flat timing (ns; difference is flat
+   minus view)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - Late, view
+     - Late, flat
+     - Difference
+     - Early, view
+     - Early, flat
+     - Difference
+   * - ``bb_tx0_tdata[0]``
+     - setup and hold
+     - -0.649
+     - -0.649
+     - 0.000
+     - 1.496
+     - 1.499
+     - +0.003
+   * - ``reg_wdata[0]``
+     - setup and hold
+     - -0.798
+     - -0.798
+     - 0.000
+     - 1.217
+     - 1.223
+     - +0.006
+   * - ``link0_rx_data[0]``
+     - setup and hold
+     - -0.781
+     - -0.775
+     - +0.006
+     - 1.336
+     - 1.335
+     - -0.001
+   * - ``link0_tx_data[0]``
+     - clock to output
+     - 4.173
+     - 4.165
+     - -0.008
+     - 3.567
+     - 3.561
+     - -0.006
+   * - ``reg_rdata[0]``
+     - clock to output
+     - 2.599
+     - 2.601
+     - +0.002
+     - 2.270
+     - 2.270
+     - 0.000
+   * - ``bb_rx0_tdata[0]``
+     - clock to output
+     - 3.288
+     - 3.291
+     - +0.003
+     - 2.879
+     - 2.879
+     - 0.000
+
+A view written from the router's own extraction, as before the release, read
+up to 0.11 ns less clock-to-output than flat timing on these paths.
 
 Each chain in ``LEVEL_chain_order.txt`` starts with a line
 ``chain N scan_in[I] scan_out[O] group G stagger S clock C length L``, followed
@@ -301,8 +369,8 @@ the top. The chip therefore balances its tree so that its flops that talk to
 the block's ports see the edge at that mean. ``clk_reg`` is asynchronous to
 ``clk_core`` and needs no balance against it.
 
-.. list-table:: Insertion delay in ``func`` (``make clock-tree-check`` at
-   32a83f9, on the freeze layouts)
+.. list-table:: Insertion delay in ``func`` (``make clock-tree-check`` in the
+   release run at f35c69b)
    :header-rows: 1
 
    * - Clock
@@ -312,48 +380,45 @@ the block's ports see the edge at that mean. ``clk_reg`` is asynchronous to
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 2.507
-     - 2.278 to 2.853
-     - 0.575
+     - 2.488
+     - 2.249 to 2.875
+     - 0.627
    * - ``clk_core``
      - typical
-     - 1.576
-     - 1.416 to 1.791
+     - 1.548
+     - 1.404 to 1.779
      - 0.375
    * - ``clk_core``
      - fast
-     - 1.040
-     - 0.916 to 1.180
-     - 0.264
+     - 1.018
+     - 0.914 to 1.163
+     - 0.249
    * - ``clk_reg``
      - slow
-     - 1.783
-     - 1.885 to 1.890
-     - 0.004
+     - 1.823
+     - 1.924 to 1.932
+     - 0.008
    * - ``clk_reg``
      - typical
-     - 1.120
-     - 1.185 to 1.188
-     - 0.003
+     - 1.143
+     - 1.207 to 1.213
+     - 0.005
    * - ``clk_reg``
      - fast
-     - 0.759
-     - 0.802 to 0.806
+     - 0.772
+     - 0.816 to 0.820
      - 0.004
 
 The mean is taken without derate, as the constraints take it. The latest
 arrivals carry the 5% late derate and cover the 29,593 ``clk_core`` registers
 of the top and the four partitions and the 86 ``clk_reg`` registers of the
-register port. The layout of the fixed outline reports, at its last stage, a
-mean of 2.371 ns and an insertion of 2.618 ns at slow, and 1.009 ns and
-1.119 ns at fast (``build/iqf_top/finish.log``, with the partition's clock tree
-taken from its timing view). ``make clock-tree-check`` has not been run on it.
+register port.
 
 In ``shift`` the five groups take ``clk_test`` through a shared delay line, one
 step apart.
 
 .. list-table:: Arrival of ``clk_test`` at the registers in ``shift``, least to
-   most (``make stagger-check`` at 32a83f9)
+   most (``make stagger-check`` in the release run)
    :header-rows: 1
 
    * - Group
@@ -363,33 +428,33 @@ step apart.
      - Fast (ns)
    * - link 0
      - 0
-     - 1.954 to 2.401
-     - 1.208 to 1.507
-     - 0.784 to 1.000
+     - 1.935 to 2.379
+     - 1.201 to 1.499
+     - 0.783 to 0.999
    * - link 1
      - 1
-     - 9.681 to 10.965
-     - 6.086 to 6.916
-     - 4.144 to 4.728
+     - 9.928 to 11.235
+     - 6.226 to 7.070
+     - 4.222 to 4.814
    * - top
      - 2
-     - 17.802 to 20.143
-     - 11.213 to 12.704
-     - 7.682 to 8.687
+     - 17.989 to 20.371
+     - 11.319 to 12.808
+     - 7.723 to 8.732
    * - link 2
      - 3
-     - 25.909 to 28.952
-     - 16.310 to 18.258
-     - 11.147 to 12.503
+     - 26.231 to 29.305
+     - 16.484 to 18.448
+     - 11.239 to 12.604
    * - link 3
      - 4
-     - 34.283 to 38.227
-     - 21.581 to 24.099
-     - 14.750 to 16.501
+     - 34.636 to 38.617
+     - 21.773 to 24.311
+     - 14.854 to 16.615
 
-The mean over the top group's registers is 18.958 ns (slow), 11.957 ns
-(typical) and 8.179 ns (fast). The smallest step between neighbouring groups is
-7.282 ns, 4.580 ns and 3.145 ns at these corners, against a floor of 3 ns.
+The mean over the top group's registers is 19.130 ns (slow), 12.035 ns
+(typical) and 8.212 ns (fast). The smallest step between neighbouring groups is
+7.551 ns, 4.729 ns and 3.224 ns at these corners, against a floor of 3 ns.
 
 Resets
 ------
@@ -528,12 +593,13 @@ by the delayed edge of its own period. A strobe reads the state after the edge
 that it is counted from. The delay line grows by 2.1 to 2.4 times from the fast
 to the slow corner, so no single drive time serves all groups. The functional
 clock of the top's last chain (``scan_in[19]``) is ``clk_reg``, and of every
-other chain ``clk_core``. The chain lengths are those of the layouts' chain
-lists (``build/iqf_link/scan_chains.txt`` and
-``build/iqf_top/scan_chains.txt``). The longest chain takes 1,813 shifts,
-72.52 us at 25 MHz. ``make scan-sim`` shifted through all chains of the
-freeze layouts' final netlists at slow and fast delays, with 10,633 strobes at
-the top and no mismatch.
+other chain ``clk_core``. The chain lengths are those of the chain-order files
+(``LEVEL_chain_order.txt`` in the hand-off). The longest chain takes 1,813
+shifts, 72.52 us at 25 MHz. In the release run ``make scan-sim`` shifted 15
+loads through all 20 chains of the top's final netlist, at slow and fast
+delays with and without the 5% derates, and read every one of the 29,647
+flops after each load at the position that the chain-order file gives it,
+with no mismatch at the 550,533 strobes and no wrong flop.
 
 Port budgets
 ------------
@@ -644,15 +710,16 @@ of the partition run. ``capture`` has no figure.
      - ``shift`` (mW)
      - Run
    * - ``iqf_link``, one copy
-     - 36.6
-     - 10.3
-     - sign-off at ce9bb56, ``make signoff-shift``
+     - 36.9
+     - 10.4
+     - release run at f35c69b, ``make signoff-shift``
    * - ``iqf_top`` with the four partitions
-     - 162.3
-     - 52.4
-     - sign-off at 07ac827, ``make signoff-shift``
+     - 163.7
+     - 53.0
+     - release run at f35c69b, ``make signoff-shift`` with the partition's
+       shift power corrected to 10.378 mW
 
-At 1.2 V the block draws 135 mA in ``func`` and 44 mA in ``shift``, 169 mA and
+At 1.2 V the block draws 136 mA in ``func`` and 44 mA in ``shift``, 171 mA and
 55 mA at 1.25 times the load.
 
 The static drop of a rail may reach 2% at 1.25 times the larger load, which is
@@ -663,7 +730,7 @@ scales with the load, and the figures at 1.25 times the load are those
 measured, multiplied by 1.25.
 
 .. list-table:: Static drop, percent of 1.2 V (sign-off ``ir`` and
-   ``make signoff-shift`` on the freeze layouts)
+   ``make signoff-shift`` in the release run)
    :header-rows: 1
 
    * - Level
@@ -674,9 +741,9 @@ measured, multiplied by 1.25.
      - Allowance at 1.25 times
    * - ``iqf_top``
      - ``func``
-     - 0.46
-     - 0.69
-     - 0.86
+     - 0.49
+     - 0.70
+     - 0.87
      - 1.0
    * - ``iqf_link``
      - ``func``
@@ -688,7 +755,7 @@ measured, multiplied by 1.25.
      - ``shift``
      - 0.28
      - 0.42
-     - 0.53
+     - 0.52
      - 1.0
    * - ``iqf_link``
      - ``shift``
@@ -698,10 +765,10 @@ measured, multiplied by 1.25.
      - 1.0
 
 From a tap to a cell in a partition the drop is at most the sum of both
-levels, 0.56% on ``VDD`` and 0.72% on ``VSS`` in ``func``, or 0.69% and 0.90%
-(10.8 mV) of the 2% at 1.25 times the load. The worst points of the top lie in
-the strip near the middle of the die, about 2,190 um (``VSS``) and 2,464 um
-(``VDD``) from the south edge. The maps are in the hand-off.
+levels, 0.58% on ``VDD`` and 0.74% on ``VSS`` in ``func``, or 0.73% and 0.92%
+(11.1 mV) of the 2% at 1.25 times the load. The worst points of the top lie at
+the clock entry on the west edge, about 2,200 um from the south edge. The maps
+are in the hand-off.
 
 Not checked at block level
 --------------------------
@@ -717,27 +784,23 @@ Not checked at block level
        decap cells)
      - draw fill over the block and check density on the chip's GDS
    * - the kit's stricter antenna deck
-     - not run on the top's GDS, where the sign-off's antenna check finds no
-       net over its rules
-     - run the deck on the chip's GDS, with the antenna data of the pins in
-       the abstract given to the chip's router
+     - run on the top's GDS by ``make antenna-strict``, which reads each
+       gate's own ratio and counts no diode that only a higher metal joins
+     - run the kit's deck on the chip's GDS, with the antenna data of the
+       block's pins in the abstract given to the chip's router
    * - DRC across the partition boundary
      - the top's DRC takes the partitions as black boxes, each clean in its
        sign-off run
      - the chip's DRC on the merged GDS covers the block whole
-   * - the fixed outline
-     - laid out but not signed off, since the freeze runs used the outline
-       1,729.44 um wide
-     - take only views whose ``MANIFEST.txt`` names a passing sign-off run
    * - stagger with the derate of the shared delay line
      - steps are measured with that derate taken out, as for a common clock
-       path. With it left in, the fast corner's steps are 2.25 to 3.14 ns
+       path. With it left in, the fast corner's steps are 2.25 to 3.22 ns
      - time shift with the shared line as a common path
-   * - order of the flops in the chains
-     - the shift simulation checks chain lengths and contents with SDF delays
-       without the 5% derates, not the order of flops
-     - simulate a pattern load from ``LEVEL_chain_order.txt`` before patterns
-       are released
+   * - the mixed derate case in the shift simulation
+     - the chains are simulated with every delay late at slow and every delay
+       early at fast, not with late clocks and early data at one corner,
+       which the static timing of ``shift`` covers
+     - nothing further for the block
    * - the receive slices' skid clock gates in shift
      - the shift timing sets their enable to 1, since the shift gates hold it
        at 0 and the timer would take the gates as closed
@@ -745,8 +808,9 @@ Not checked at block level
    * - power of the partitions inside the top
      - taken from the partition runs
      - treat the top's figures as estimates
-   * - flat setup slack
-     - ``make flat-timing`` reads +0.302 ns at slow against +0.426 ns in the
-       top's run, at ``u_carrier_config.read_entry[28]``, and the difference
-       was not analysed
-     - nothing, since both are positive
+   * - flat against hierarchical timing
+     - the top is signed off on the partition's timing views, which may be up
+       to 0.02 ns optimistic against flat timing (``make flat-hierarchy``
+       compares ``func`` at slow and fast)
+     - keep 0.02 ns of margin on paths that the chip times through the
+       block's own views

@@ -65,3 +65,5 @@ iqf_top,fixed_outline,2026-12-26,3ad5dda,finish,0.00,0.00,0.09,0,0,610449,locked
 iqf_top,signoff_views_grt,2026-12-26,c99c315+,global_route,-0.565,-0.565,-0.002,0,n/a,,views from the sign-off extraction; one trim buffer on link 2's clk pin added 0.55 ns (skew 0.90); reroute after the diodes left two strip nets at 0.66 and 0.70 pF; stopped
 iqf_top,trim_undo_grt,2026-12-26,c99c315+,global_route,0.120,0.00,0.093,0,n/a,,overshooting trim taken out; reroute after the diodes still left 3 slew and 2 load misses; stopped
 iqf_top,repair_after_diodes,2026-12-26,a2e1a29,finish,0.00,0.00,0.077,0,0,615348,repair after the diodes with partition input nets held; GR slow 1.015 fast hold 0.114; extracted slow 1.365/0.284 fast 2.891/0.077; strip 52.6%; sign-off timing with the kit's Liberty setup 1.003 hold 0.055
+iqf_link,release_1.0,2026-12-26,f35c69b,signoff,0.00,0.00,0.062,0,0,609898,fresh clone make signoff; whole run SIGNOFF PASS 28 checks and --release SIGNOFF PASS 29; setup 0.645 hold 0.062 (kit Liberty); drop 0.09%; power 36.9 / 10.4 mW shift
+iqf_top,release_1.0,2026-12-26,f35c69b,signoff,0.00,0.00,0.055,0,0,615348,fresh clone make signoff; whole run SIGNOFF PASS 29 checks and --release SIGNOFF PASS 30; setup 1.003 hold 0.055; drop 0.70%; power 163.7 / 53.0 mW shift; project checks pass (antenna-strict after b9dde36)

@@ -1,0 +1,201 @@
+Release 1.0
+===========
+
+Release 1.0 is commit f35c69b. A fresh clone of that commit, with an empty
+build folder and an empty home folder, ran ``make signoff RECORD=--record
+CHECK_JOBS=4`` on this machine from 03:36 to 05:39, 122 minutes. It laid both
+levels out from the RTL in 12 minutes, ran the whole sign-off of the partition
+and then of the top, the shift configurations and the IR maps, and every
+project check. One project check failed: ``make antenna-strict`` found no
+report, since the kit's deck writes a relative report path under the GDS's
+folder and still ends with status 0 when it cannot. The rule was mended at
+b9dde36 (absolute paths), with no change to any layout, constraint or
+sign-off configuration. In the same clone, moved to b9dde36, ``make -k -j 4
+project-checks`` then reran only that check, and ``make handoff`` ran last, in
+28 minutes together. The first run had not reached the hand-off, which is the
+last step of ``make signoff``. Between f35c69b and b9dde36 only the antenna
+rule, a rule that keeps the flat sessions of ``make flat-hierarchy``, the
+top's shift configuration (below) and documents changed. The layouts
+it made are byte for byte those of the working build (the same hashes of both
+DEFs and GDS files and of the partition's views), since every stage is
+repeatable at a pinned thread count. Alongside it, in the same clone and on the
+same layouts, ``signoff run --release`` ran on both levels.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Checks
+     - Longest check (s)
+   * - partition, whole run (``--record``)
+     - SIGNOFF PASS
+     - 28 passed; lock, frozen, rebuilt, levels, faults, record not applicable
+     - 1,408 (drc)
+   * - top, whole run (``--record``)
+     - SIGNOFF PASS
+     - 29 passed; lock, frozen, rebuilt, faults, record not applicable
+     - 1,351 (drc)
+   * - partition, ``--release``
+     - SIGNOFF PASS
+     - 29 passed; lock, frozen, rebuilt, levels, faults not applicable
+     - 1,092
+   * - top, ``--release``
+     - SIGNOFF PASS
+     - 30 passed; lock, frozen, rebuilt, faults not applicable
+     - 1,376
+   * - shift configurations, ``--only power,ir,grid``
+     - 6 of 6 checks passed
+     - power, ir, grid at each level
+     - 330 and 240
+
+The lock check is not applicable in a clone that has no copy of the locked
+limits beside it. In the project's own checkout ``signoff lock`` reads
+``LOCK PASS: 0 of 2 locked files are missing or changed``. The release runs
+leave out the kit's extra DRC rules, as the sign-off command does for a
+release of over 10,000 cells, and the whole runs include them. Neither checks
+density, since the block carries no metal fill.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqf_link: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS iqf_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS iqf_link: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS iqf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   PASS  goals        3 of 3 items passed, 0 s          (top: outline, throughput)
+   PASS  drc          3 of 3 items passed, 1351 s       (top, whole run)
+           note: black boxes, not checked inside: iqf_link (passed in build/signoff/iqf_link/report.json)
+   PASS  levels       1 of 1 items passed, 0 s
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - setup slack, all modes and corners
+     - +0.645 ns
+     - +1.003 ns
+   * - hold slack, all modes and corners
+     - +0.062 ns
+     - +0.055 ns
+   * - hold slack in ``shift``
+     - +0.102 ns
+     - +0.055 ns
+   * - die area
+     - 1,700,171 um2
+     - 8,350,558 um2
+   * - placed cells (area)
+     - 29,043 (609,898 um2)
+     - 33,216 (615,348 um2)
+   * - power, ``func``
+     - 36.9 mW
+     - 163.7 mW
+   * - power, ``shift``
+     - 10.4 mW
+     - 52.6 mW (53.0 mW, see below)
+   * - static drop, ``func``, worse rail
+     - 0.092% (VDD)
+     - 0.700% (VSS)
+   * - static drop, ``shift``, worse rail
+     - 0.029% (VDD)
+     - 0.419% (VSS)
+   * - coverage, lines and branches
+     - 100% and 99.7%
+     - 99.9% and 99.4%
+   * - mutants caught, all and control
+     - 96.7% and 100%
+     - 100% and 95%
+
+The top's shift configuration gives each partition the shift power of the
+partition's shift run as a fixed figure, which was still that of the freeze
+(10.279 mW) while the release run of the partition read 10.378 mW. With the
+figure corrected after the release (``signoff/iqf_top_shift.toml``), the same
+configuration on the same layout reads 53.0 mW and a drop of 0.276% (VDD) and
+0.419% (VSS) (``signoff run signoff/iqf_top_shift.toml --only power,ir,grid``
+in the working build, whose layout has the release layout's hashes).
+
+Project checks
+--------------
+
+.. code-block:: text
+
+   flat timing func slow: PASS: setup 0.906 ns at u_link0/u_tx_scheduler.a2_rem[3]$_DFF_PN0_/D; hold 0.280 ns
+   flat timing func fast: PASS: setup 2.906 ns; hold 0.055 ns at u_carrier_config...pos_field[11]
+   flat timing shift fast: PASS: setup 3.083 ns; hold 0.055 ns
+   flat hierarchy func slow: PASS (margin 0.02 ns): 36677 compared, 0 optimistic, 0 unmatched;
+     setup +0.0073 ns at u_link1/mgmt_tx_word[5]; hold +0.0130 ns at link1_tx_data[14]
+   flat hierarchy func fast: PASS (margin 0.02 ns): 36677 compared, 0 optimistic, 0 unmatched;
+     setup +0.0015 ns; hold +0.0042 ns
+   clock tree func slow: PASS: clk_core 29593 registers, insertion 2.249 to 2.875 ns (mean 2.503), skew 0.627 ns
+   clock tree func fast: PASS: clk_core 29593 registers, insertion 0.914 to 1.163 ns (mean 1.025), skew 0.249 ns
+   stagger: smallest step 7.551 ns (slow), 4.729 ns (typical), 3.224 ns (fast)
+   iqf_top slow_derated: scan shift: 20 chains, 29008 edges, 550533 strobes checked, 0 mismatches;
+     scan order: 29647 flops read after each of 15 loads, 444705 reads checked, 0 wrong
+   iqf_link fast_derated: scan shift: 4 chains, 21112 edges, 78421 strobes checked, 0 mismatches;
+     scan order: 6031 flops read after each of 13 loads, 78403 reads checked, 0 wrong
+   iqf_top_final: reset: 844 samples after release, 0 with unknown bits
+   antenna: PASS: iqf_top final.gds: no marker over 31 rules          (rerun at b9dde36)
+   PASS: utilization 52.6% (594840 um2 of cells over 1131641 um2 of the strip), target 52% +- 3 points
+   PASS: hold buffers 1563 cells, 17583 um2, 2.9% of the standard-cell area, limit 10%
+   PASS: TM2.bR iqf_top: TopMetal2 lines wider than 5 um keep 5 um where they run side by side over 50 um
+
+Every negative case failed with its own message, among them the flat table
+with one line taken out (``1 unmatched``), the chain-order file with two flops
+exchanged (``order: scan_out[1] wrong at 2 flops``) and the layouts' bad
+inputs of the layout targets and the drop maps.
+
+Hand-off
+--------
+
+``make handoff`` (at b9dde36, in the same clone) wrote 25 files for each level
+under ``build/handoff/LEVEL/``, 224 MB for the partition and 349 MB for the
+top, each with a ``MANIFEST.txt`` of sizes, SHA-256 and sources. It first
+checked that each layout's DEF and GDS carry the hashes that its passing
+sign-off run recorded, and that the partition's views are those that the top's
+run read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files of each level
+     - Content
+   * - ``LEVEL.odb``, ``LEVEL.gds``
+     - the signed-off database and GDS (top 84.1 and 93.5 MB)
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views, one corner a session
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - final netlist without and with supply pins
+   * - ``LEVEL_CORNER.spef``
+     - the sign-off extraction at the three corners
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of ``func``, ``capture`` and ``shift`` as the sign-off
+       run timed them, nine files
+   * - ``LEVEL_chain_order.txt``
+     - scan chains in shift order
+   * - ``ir_LEVEL_MODE_NET.png``
+     - drop maps of ``func`` and ``shift``, ``VDD`` and ``VSS``
+
+``make handoff-negative`` then saw each origin check fail on its bad input (a
+changed DEF, a changed SDC, a missing and a stale extraction, views from
+another database, an empty file). ``make port-arcs`` compared the top's slow
+view with flat timing on three input and three output paths, which agree
+within 8 ps (``doc/integration.rst``).
+
+Not run or not met
+------------------
+
+- Metal density and fill, at either level.
+- The kit's extra DRC rules in the release runs, which run in the whole runs.
+- The flat against hierarchical comparison in ``capture`` and ``shift`` and at
+  the typical corner.
+- The shift simulation with late clocks and early data at one corner.
+- Two mutants that no port shows (``runs/mutants.rst``).
