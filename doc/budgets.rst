@@ -191,41 +191,68 @@ Top shift budgets
 ~~~~~~~~~~~~~~~~~
 
 At the top, budgets count from the mean arrival ``M`` of ``clk_test`` at the
-top's own registers, the group of two steps, so ``M`` is 8 ns at the fast
-corner and 21.1 ns at the slow corner. An input driven at ``D`` changes
-``D - M`` after the mean arrival, and an output strobed at ``T`` needs the
-output delay ``40 - T + M``. The bounds below round these outward.
+top's own registers, the group of two steps. The tester drives and strobes
+each group at its own time after the ``clk_test`` edge at the port, within
+1 ns: an input driven at ``D`` changes ``D - M`` after the mean arrival, and
+an output strobed at ``T`` needs the output delay ``40 - T + M``. ``M`` moves
+by more than a stagger step between corners, so the shift constraints take
+each corner's own ``M`` from the layout and give that corner the tester's
+window less ``M``. The flat shift sessions of the release run at f35c69b
+(runs/release.rst) read ``M`` as 19.130 ns at the slow corner, 12.035 ns at
+the typical and 8.212 ns at the fast.
 
-.. list-table:: Top ports in ``shift`` (``clk_test``, 40 ns)
+.. list-table:: Tester times of the top's scan ports in ``shift`` (``clk_test``, 40 ns)
    :header-rows: 1
 
    * - Ports
      - Group
-     - Input (ns)
-     - Output (ns)
+     - Drive ``D`` (ns)
+     - Strobe ``T`` (ns)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - link 0, link 1
-     - 8.5 to 22.0
-     - 18.0 to 31.5
+     - 29 to 31
+     - 29 to 31
    * - ``scan_in[19:16]``, ``scan_out[19:16]``
      - top
-     - 8.5 to 22.0
-     - 13.0 to 26.5
+     - 29 to 31
+     - 34 to 36
    * - ``scan_in[11:8]``, ``scan_out[11:8]``
      - link 2
-     - 24.5 to 38.0
-     - 4.0 to 17.5
+     - 45 to 47
+     - 43 to 45
    * - ``scan_in[15:12]``, ``scan_out[15:12]``
      - link 3
-     - 24.5 to 38.0
-     - 0.0 to 13.5
-   * - ``bb_*``, ``link*``, ``reg_*``
-     -
-     - 8.5 to 22.0
-     - 13.0 to 26.5
+     - 45 to 47
+     - 47 to 49
 
-The functional ports are held steady in shift and take the top group's
-windows.
+Links 2 and 3 are driven 6 ns after an edge for the capture at the next one,
+and strobed 4 and 8 ns into the next period. The sign-off configuration
+holds the slow corner's windows, taken with ``M`` = 19.2 ns and 0.3 ns inside
+them; at a faster corner the constraints widen the window to hold the
+configured one, which only adds pessimism there.
+
+.. list-table:: Top scan-port budgets in ``shift`` in the sign-off configuration (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Input
+     - Output
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 10.1 to 11.5
+     - 28.5 to 29.9
+   * - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 10.1 to 11.5
+     - 23.5 to 24.9
+   * - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - 26.1 to 27.5
+     - 14.5 to 15.9
+   * - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - 26.1 to 27.5
+     - 10.5 to 11.9
+
+The functional ports (``bb_*``, ``link*``, ``reg_*``) are held steady in
+shift and are timed from 8.5 to 22.0 ns at the inputs and 13.0 to 26.5 ns at
+the outputs, the top group's windows widened.
 
 In ``func`` and ``capture`` the scan ports are held by the tester. They are
 timed like the link ports (0 to 4.1 ns), so that no path is left
