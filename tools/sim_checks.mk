@@ -2,11 +2,12 @@
 # SIM_MODELS
 STA ?= sta
 SCAN_SIM := $(BUILD)/scansim
-SCAN_CORNERS := slow fast slow_derated fast_derated
+SCAN_CORNERS := slow fast slow_derated fast_derated fast_split
 SCAN_MTM_slow := max
 SCAN_MTM_fast := min
 SCAN_MTM_slow_derated := max
 SCAN_MTM_fast_derated := min
+SCAN_MTM_fast_split := min
 SCAN_LINK_NETLIST ?= $(BUILD)/iqf_link/final.v
 SCAN_LINK_SPEF ?= $(BUILD)/iqf_link/final.spef
 SCAN_LINK_ORDER ?= $(BUILD)/iqf_link/chain_order.txt
@@ -31,21 +32,26 @@ endef
 # $(7) scan ports, $(8) testbench defines, $(9) set where the SPEF is known not to match the netlist
 define scan_case
 $(SCAN_SIM)/$(1)/inputs.stamp: $(6) FORCE
-	$$(call stamp,$(3) $(4) $(5) $(6) scripts/scan_sdf.tcl scripts/scan_chains.py tb/scan_shift_tb.sv $(SIM_MODELS),$(POPPY_VERSION) $(8))
+	$$(call stamp,$(3) $(4) $(5) $(6) scripts/scan_sdf.tcl scripts/scan_chains.py tb/scan_shift_tb.sv $(SIM_MODELS) \
+	  flow/sdc/common.sdc $(wildcard flow/sdc/$(2)_*.sdc),$(POPPY_VERSION) $(8))
 
 $(SCAN_SIM)/$(1)/chains.f: $(SCAN_SIM)/$(1)/inputs.stamp
 	$(PYTHON) scripts/scan_chains.py --order $(6) --ports $(7) --out $$@ --flops $(SCAN_SIM)/$(1)/scan_flops.svh
 
-# a corner with _derated takes the timer's early and late derates into its delays
+# A corner with _derated takes the timer's early and late derates into its delays; one with _split takes
+# the late derate on the clock network and the early one on the rest, found with the shift constraints.
 $(SCAN_SIM)/$(1)/%.sdf: $(SCAN_SIM)/$(1)/inputs.stamp
-	SDF_CORNER=$$(firstword $$(subst _, ,$$*)) SDF_DERATE=$$(if $$(findstring _derated,$$*),1,0) \
-	  SDF_TOP=$(2) SDF_NETLISTS="$(3)" SDF_SPEF=$(4) SDF_PARTITION_SPEF=$(5) \
+	SDF_CORNER=$$(firstword $$(subst _, ,$$*)) \
+	  SDF_DERATE=$$(if $$(findstring _derated,$$*),uniform,$$(if $$(findstring _split,$$*),split,0)) \
+	  SDF_TOP=$(2) SDF_NETLISTS="$(3)" SDF_SPEF=$(4) SDF_PARTITION_SPEF=$(5) SDF_SDC=flow/sdc/$(2)_shift.sdc \
 	  SDF_PARTITIONS="$(if $(5),$(SCAN_PARTITIONS))" SDF_OUT=$$@.part \
 	  $(STA) -no_init -exit -threads $(THREADS) scripts/scan_sdf.tcl > $(SCAN_SIM)/$(1)/$$*.sdf.log 2>&1 \
 	  || { tail -20 $(SCAN_SIM)/$(1)/$$*.sdf.log; exit 1; }
 	grep -q '^(DELAYFILE' $$@.part || { tail -20 $(SCAN_SIM)/$(1)/$$*.sdf.log; exit 1; }
 	$$(if $$(findstring _derated,$$*),grep -q '^derates early 0.95 late 1.05 on [1-9]' $(SCAN_SIM)/$(1)/$$*.sdf.log \
 	  || { echo "$(SCAN_SIM)/$(1)/$$*.sdf: derates not applied"; exit 1; })
+	$$(if $$(findstring _split,$$*),grep -q '^derates split: late 1.05 on the min .* of [1-9][0-9]* lines of [1-9][0-9]* clock instances' \
+	  $(SCAN_SIM)/$(1)/$$*.sdf.log || { echo "$(SCAN_SIM)/$(1)/$$*.sdf: split derates not applied"; exit 1; })
 	$(if $(9),,! grep -m5 '^Warning' $(SCAN_SIM)/$(1)/$$*.sdf.log || { echo "parasitics and netlist disagree"; exit 1; })
 	mv $$@.part $$@
 
