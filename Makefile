@@ -60,6 +60,7 @@ include mk/ir_maps.mk
 include mk/pictures.mk
 include mk/antenna.mk
 include mk/scan_order.mk
+include mk/scan_sdf.mk
 
 synth: $(SYNTH_NETLIST_iqf_link) $(SYNTH_NETLIST_iqf_top)
 
