@@ -77,10 +77,13 @@ flat-timing: $(BUILD)/iqf_top/flat_timing.pass
 
 # Flat timing against the top's own, which reads the partition's routed views: at every endpoint of the top
 # and through every input of each partition, the views may not be more optimistic than the margin. The
-# views are read as they stand and are never rebuilt from here.
+# views are read as they stand and are never rebuilt from here. A path into a partition under a bound that
+# ignores clock latency (the resets' assertion bound in capture and shift) has no counterpart in a view,
+# whose arcs take the partition's clock insertion in: such paths are listed, not compared, and flat timing
+# bounds them.
 HIERARCHY_VIEWS ?= $(BUILD)/iqf_link/routed
 HIERARCHY_MARGIN := 0.02
-HIERARCHY_SESSIONS := func_slow func_fast
+HIERARCHY_SESSIONS := func_slow func_typ func_fast capture_slow capture_fast shift_slow shift_fast
 HIERARCHY_SETTINGS = FLAT_SLACKS=$(FLAT)/hierarchy/flat/$*.table FLAT_LINK_VIEWS=$(HIERARCHY_VIEWS) FLAT_MAX_OPTIMISM=$(HIERARCHY_MARGIN)
 
 $(FLAT)/hierarchy/views.stamp: FORCE
@@ -129,7 +132,7 @@ $(BUILD)/iqf_top/flat_timing_negative.pass: scripts/flat_timing.tcl tests/cases/
 
 flat-timing-negative: $(BUILD)/iqf_top/flat_timing_negative.pass
 
-# bad inputs: the placed partition's views, and a flat table that lacks an entry
+# bad inputs: the placed partition's views, a flat table that lacks an entry, and one without the path-delay flags
 HIERARCHY_TABLE := $(FLAT)/hierarchy/flat/func_slow.table
 
 $(BUILD)/iqf_top/flat_hierarchy_negative.pass: scripts/flat_hierarchy.tcl $(FLAT)/hierarchy/flat/func_slow.result
@@ -138,6 +141,8 @@ $(BUILD)/iqf_top/flat_hierarchy_negative.pass: scripts/flat_hierarchy.tcl $(FLAT
 	$(call flat_negative,placed_views,flat_hierarchy,func,slow,FLAT_SLACKS=$(HIERARCHY_TABLE) FLAT_LINK_VIEWS=$(BUILD)/iqf_link FLAT_MAX_OPTIMISM=$(HIERARCHY_MARGIN),FAIL \(margin [0-9.]+ ns\): [0-9]+ compared. [1-9][0-9]* optimistic)
 	@head -n -1 $(HIERARCHY_TABLE) > $(FLAT)/cases/short.table
 	$(call flat_negative,short_table,flat_hierarchy,func,slow,FLAT_SLACKS=$(FLAT)/cases/short.table FLAT_LINK_VIEWS=$(HIERARCHY_VIEWS) FLAT_MAX_OPTIMISM=$(HIERARCHY_MARGIN),FAIL \(margin [0-9.]+ ns\): .* 1 unmatched)
+	@cut -d ' ' -f 1-3 $(HIERARCHY_TABLE) > $(FLAT)/cases/unflagged.table
+	$(call flat_negative,unflagged_table,flat_hierarchy,func,slow,FLAT_SLACKS=$(FLAT)/cases/unflagged.table FLAT_LINK_VIEWS=$(HIERARCHY_VIEWS) FLAT_MAX_OPTIMISM=$(HIERARCHY_MARGIN),FAIL: unread line in )
 	@mv $@.new $@
 
 flat-hierarchy-negative: $(BUILD)/iqf_top/flat_hierarchy_negative.pass
