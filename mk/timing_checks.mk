@@ -1,7 +1,8 @@
-# sta sessions of one mode and corner each
+# sta sessions of one mode and corner each; a flat session through every partition input takes up to
+# 20 minutes alone, so the limit leaves room for the other checks beside it
 FLAT := $(BUILD)/flatsta
 FLAT_STA ?= sta
-FLAT_TIMEOUT ?= 1800
+FLAT_TIMEOUT ?= 3600
 FLAT_CORNERS := slow typ fast
 FLAT_TIMING_SESSIONS := func_slow func_fast capture_slow capture_fast shift_slow shift_fast
 FLAT_DEPENDS := $(FLAT)/iqf_top.extract $(FLAT)/iqf_link.extract scripts/flat_design.tcl scripts/flat_clocks.tcl \
