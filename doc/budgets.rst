@@ -278,4 +278,18 @@ budget, taken nearest the mean clock arrival, can differ between the two
 analyses. The largest remainder measured was 0.018 ns (hold at the slow corner,
 at ``link2_tx_data[14]``, ``runs/flat_vs_hierarchy.rst``), and the margin is
 that figure rounded up. ``make flat-hierarchy`` compares every such slack in
-``func`` at the slow and fast corners.
+``func`` at the slow, typical and fast corners and in ``capture`` and ``shift``
+at the slow and fast corners.
+
+One kind of path lies outside the margin. A view's arcs count from its clock
+pin, so a setup arc takes the partition's clock insertion in. A bound that
+ignores clock latency, as the resets' assertion bound of 8 ns does, then meets
+the arc without that insertion: through ``u_link*/rst_n`` in ``capture`` and
+``shift``, where the test mux passes ``rst_core_n`` straight to the partitions,
+the top's own analysis reads such a path better than flat timing by about the
+partition's insertion, 1.24 ns at the slow corner. These paths are listed and
+not compared; flat timing bounds them (``make flat-timing``), with 2.14 ns at
+least at the slow corner on the release 1.0 layouts
+(``runs/flat_vs_hierarchy.rst``). In ``func`` the
+partitions' resets come from the top's synchronizer, a clocked path that the
+views time like any other.

@@ -797,9 +797,11 @@ Not checked at block level
        path. With it left in, the fast corner's steps are 2.25 to 3.22 ns
      - time shift with the shared line as a common path
    * - the mixed derate case in the shift simulation
-     - the chains are simulated with every delay late at slow and every delay
-       early at fast, not with late clocks and early data at one corner,
-       which the static timing of ``shift`` covers
+     - the chains are simulated with every delay late at slow, every delay
+       early at fast, and at fast with the clock network late and every
+       other delay early. A launching flop's own clock is then late too,
+       which the static timing of ``shift`` does not credit, so that timing
+       remains the bound for hold
      - nothing further for the block
    * - the receive slices' skid clock gates in shift
      - the shift timing sets their enable to 1, since the shift gates hold it
@@ -811,6 +813,10 @@ Not checked at block level
    * - flat against hierarchical timing
      - the top is signed off on the partition's timing views, which may be up
        to 0.02 ns optimistic against flat timing (``make flat-hierarchy``
-       compares ``func`` at slow and fast)
+       compares ``func`` at slow, typical and fast, and ``capture`` and
+       ``shift`` at slow and fast). The resets' latency-free assertion bound
+       into the partitions in ``capture`` and ``shift`` is read about 1.24 ns
+       optimistic through the views and is bounded by flat timing instead
      - keep 0.02 ns of margin on paths that the chip times through the
-       block's own views
+       block's own views, and time a latency-free bound into the block with
+       flat timing or without the block's clock insertion

@@ -181,3 +181,92 @@ Not checked
 - The views against the top's new layout, and the views written through the
   make rules, which must first run the sign-off extraction of the partition.
 - The sign-off runs of either level with the kit's Liberty.
+
+Capture, shift and the typical corner
+-------------------------------------
+
+``make flat-hierarchy`` then compared ``func`` at the slow and fast corners
+only. It was run in the other modes on the release 1.0 layouts (the fresh
+clone of f35c69b, layouts and views of its ``make signoff``), with
+``HIERARCHY_SESSIONS`` set to the new sessions and 2 threads a session.
+
+The first state of the script failed ``capture`` at the slow corner on four
+keys and did not finish ``shift`` within the 30-minute limit:
+
+.. code-block:: text
+
+   optimistic: max u_link0/rst_n 3.6290 ns over flat 2.3919 ns
+   optimistic: max u_link1/rst_n 4.2941 ns over flat 3.0547 ns
+   optimistic: max u_link2/rst_n 4.5116 ns over flat 3.2718 ns
+   optimistic: max u_link3/rst_n 3.3794 ns over flat 2.1409 ns
+   flat hierarchy capture slow: FAIL (margin 0.02 ns): 32354 compared, 4 optimistic, 0 unmatched
+   flat_hierarchy shift slow: FAIL: no summary in build/flatsta/hierarchy/flat/shift_slow.log (exit 124)
+
+The reset paths. In ``capture`` and ``shift`` the test mux passes
+``rst_core_n`` straight to the partitions, and the path is held by the
+resets' bound, ``set_max_delay 8.0 -ignore_clock_latency``. Flat, the path
+runs on to a flop's ``RESET_B`` in the partition (2.600 ns at the pin, 4.448 ns
+at ``u_link2/u_rx_unpacker.enable_q[3]``, recovery 0.280 ns). Through the view
+it ends at the pin, where the view's setup arc, 0.888 ns, is the path inside
+less the partition's clock insertion, since every arc of a view counts from its
+clock pin. The bound ignores latency, so the insertion that the arc takes out
+is never added back, and the view reads 1.24 ns better. A view cannot carry
+such a bound. The check now marks each flat key whose worst path is a path
+delay (every path delay of the top's constraints ignores clock latency), and
+lists the keys through a partition input so marked, with both figures, instead
+of comparing them. Flat timing bounds them: 2.141 ns at least, on
+``u_link3/rst_n`` in ``capture`` at the slow corner.
+
+The time in ``shift``. Each search through a partition input that the top's
+shift gates hold constant found nothing and took about 0.55 s, and ``shift``
+holds about 4,300 of them. The check now skips an input whose top-side drivers
+have no slack on the side searched, the same test flat and through the views,
+and a ``shift`` session took 3 minutes. A ``capture`` session still took
+20 minutes flat and 5 on the views.
+
+.. list-table:: Views against flat timing, release 1.0 layouts (margin 0.02 ns)
+   :header-rows: 1
+
+   * - Session
+     - Compared
+     - Optimistic
+     - Latency-free
+     - Worst setup gap (ns)
+     - Worst hold gap (ns)
+   * - ``func`` typical
+     - 36,677
+     - 0
+     - 0
+     - +0.0072
+     - +0.0069
+   * - ``capture`` slow
+     - 32,350
+     - 0
+     - 4
+     - +0.0073
+     - +0.0130
+   * - ``capture`` fast
+     - 32,350
+     - 0
+     - 0
+     - +0.0015
+     - +0.0042
+   * - ``shift`` slow
+     - 26,905
+     - 0
+     - 4
+     - +0.0140
+     - +0.0074
+   * - ``shift`` fast
+     - 26,905
+     - 0
+     - 0
+     - +0.0016
+     - +0.0009
+
+In ``shift`` at the slow corner the four reset keys read 3.629 to 4.512 ns
+through the views against 2.392 to 3.645 ns flat. The ``func`` sessions at the
+slow and fast corners are those of the release run. The table without the
+path-delay marks fails as a bad input (``make flat-hierarchy-negative``).
+These sessions ran by make outside a whole ``make signoff``; the next such run
+holds all seven.

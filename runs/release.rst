@@ -190,12 +190,48 @@ another database, an empty file). ``make port-arcs`` compared the top's slow
 view with flat timing on three input and three output paths, which agree
 within 8 ps (``doc/integration.rst``).
 
-Not run or not met
-------------------
+Not run or not met in this run
+------------------------------
 
 - Metal density and fill, at either level.
 - The kit's extra DRC rules in the release runs, which run in the whole runs.
 - The flat against hierarchical comparison in ``capture`` and ``shift`` and at
-  the typical corner.
-- The shift simulation with late clocks and early data at one corner.
+  the typical corner (run later, below).
+- The shift simulation with late clocks and early data at one corner (run
+  later, below).
 - Two mutants that no port shows (``runs/mutants.rst``).
+
+Uninterrupted run at d475a55
+----------------------------
+
+A fresh clone of d475a55, the release notes' commit, with an empty build
+folder and an empty home folder, ran ``make signoff RECORD=--record
+CHECK_JOBS=4`` from 06:25:47 to 08:19:42 on 26 December, 114 minutes, and
+ended with status 0: both whole sign-off runs, the shift configurations, the
+IR maps, every project check and its negative cases, and the hand-off, in one
+run with nothing repeated by hand. From f35c69b to d475a55 only the antenna
+rule, the rule that keeps the hierarchy check's flat sessions, the top's shift
+configuration and documents changed.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqf_link: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS iqf_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   PASS  grid         7 of 7 items passed, 46 s      (partition, shift)
+   PASS  power        3 of 3 items passed, 236 s
+   PASS  ir           2 of 2 items passed, 327 s
+   PASS  grid         7 of 7 items passed, 50 s      (top, shift)
+   PASS  power        5 of 5 items passed, 133 s     power_mw=52.983
+   PASS  ir           2 of 2 items passed, 191 s
+   antenna: PASS: iqf_top final.gds: no marker over 31 rules
+   iqf_link: 25 files in build/handoff/iqf_link
+   iqf_top: 25 files in build/handoff/iqf_top
+
+Both GDS files and both final netlists have the same SHA-256 hashes as those
+of the release run at f35c69b (``df63032e6cd5de5b...`` partition GDS,
+``770c86bad26e860d...`` top GDS), and every figure of the tables above came
+out the same: the sign-off figures, flat timing, flat against hierarchy
+(func, slow and fast), the clock tree, the stagger steps, the scan and reset
+simulations and the layout targets. ``runs/signoff.csv`` was rewritten with the
+same content. The run redrew the top's shift drop maps, which now show the
+corrected shift configuration.

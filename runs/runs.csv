@@ -67,3 +67,6 @@ iqf_top,trim_undo_grt,2026-12-26,c99c315+,global_route,0.120,0.00,0.093,0,n/a,,o
 iqf_top,repair_after_diodes,2026-12-26,a2e1a29,finish,0.00,0.00,0.077,0,0,615348,repair after the diodes with partition input nets held; GR slow 1.015 fast hold 0.114; extracted slow 1.365/0.284 fast 2.891/0.077; strip 52.6%; sign-off timing with the kit's Liberty setup 1.003 hold 0.055
 iqf_link,release_1.0,2026-12-26,f35c69b,signoff,0.00,0.00,0.062,0,0,609898,fresh clone make signoff; whole run SIGNOFF PASS 28 checks and --release SIGNOFF PASS 29; setup 0.645 hold 0.062 (kit Liberty); drop 0.09%; power 36.9 / 10.4 mW shift
 iqf_top,release_1.0,2026-12-26,f35c69b,signoff,0.00,0.00,0.055,0,0,615348,fresh clone make signoff; whole run SIGNOFF PASS 29 checks and --release SIGNOFF PASS 30; setup 1.003 hold 0.055; drop 0.70%; power 163.7 / 53.0 mW shift; project checks pass (antenna-strict after b9dde36)
+iqf_link,clean_run_d475a55,2026-12-26,d475a55,signoff,0.00,0.00,0.062,0,0,609898,uninterrupted fresh-clone make signoff 114 min status 0; SIGNOFF PASS 28 checks; every project check passed; GDS and netlist hashes equal to release 1.0
+iqf_top,clean_run_d475a55,2026-12-26,d475a55,signoff,0.00,0.00,0.055,0,0,615348,same run; SIGNOFF PASS 29 checks; shift power 52.983 mW; hand-off 25 files a level
+iqf_top,hierarchy_all_modes,2026-12-26,29fabdc,flat_hierarchy,,,,,n/a,,views against flat in func typ and capture/shift slow/fast on release 1.0 layouts; 0 optimistic; 4 reset paths under a latency-free bound read 1.24 ns optimistic through the views and are listed
