@@ -599,7 +599,10 @@ shifts, 72.52 us at 25 MHz. In the release run ``make scan-sim`` shifted 15
 loads through all 20 chains of the top's final netlist, at slow and fast
 delays with and without the 5% derates, and read every one of the 29,647
 flops after each load at the position that the chain-order file gives it,
-with no mismatch at the 550,533 strobes and no wrong flop.
+with no mismatch at the 550,533 strobes and no wrong flop. The run at
+8041f38 added a fifth case at the fast corner, with the clock network's
+delays 5% late and all others 5% early, with the same result
+(``runs/release.rst``).
 
 Port budgets
 ------------

@@ -235,3 +235,57 @@ out the same: the sign-off figures, flat timing, flat against hierarchy
 simulations and the layout targets. ``runs/signoff.csv`` was rewritten with the
 same content. The run redrew the top's shift drop maps, which now show the
 corrected shift configuration.
+
+Uninterrupted run at 8041f38
+----------------------------
+
+The split-derate scan run and the hierarchy check in every mode
+(``runs/flat_vs_hierarchy.rst``) were added after the run at d475a55, with an
+hour's time limit for the flat sessions. A fresh clone of 8041f38, with an
+empty build folder and an empty home folder, then ran ``make signoff
+RECORD=--record CHECK_JOBS=5`` from 07:57:07 to 09:39:15 on 26 December,
+102 minutes, and ended with status 0. Synthesis and layout ran stage by stage
+from the RTL: the partition's GDS was written 35 s after the start and the
+top's 4.5 minutes after it, and the sign-off runs, the checks and the hand-off
+took the rest. Commits after 8041f38 change only
+documents, run records, the tool notes and the drop maps that this run drew.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqf_link: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS iqf_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   PASS  grid / power / ir   partition shift: 7 of 7, 3 of 3, 2 of 2    power_mw=10.378
+   PASS  grid / power / ir   top shift: 7 of 7, 5 of 5, 2 of 2          power_mw=52.983
+   flat hierarchy func slow: PASS (margin 0.02 ns): 36677 compared, 0 optimistic, 0 unmatched, 0 latency-free
+   flat hierarchy func typ: PASS (margin 0.02 ns): 36677 compared, 0 optimistic, 0 unmatched, 0 latency-free
+   flat hierarchy func fast: PASS (margin 0.02 ns): 36677 compared, 0 optimistic, 0 unmatched, 0 latency-free
+   flat hierarchy capture slow: PASS (margin 0.02 ns): 32350 compared, 0 optimistic, 0 unmatched, 4 latency-free
+   flat hierarchy capture fast: PASS (margin 0.02 ns): 32350 compared, 0 optimistic, 0 unmatched, 0 latency-free
+   flat hierarchy shift slow: PASS (margin 0.02 ns): 26905 compared, 0 optimistic, 0 unmatched, 4 latency-free
+   flat hierarchy shift fast: PASS (margin 0.02 ns): 26905 compared, 0 optimistic, 0 unmatched, 0 latency-free
+   unflagged_table: flat hierarchy func slow: FAIL: unread line in build/flatsta/cases/unflagged.table: ... (exit 1)
+   build/scansim/iqf_link/fast_split: scan shift: 4 chains, 21112 edges, 78421 strobes checked, 0 mismatches; ... 78403 reads checked, 0 wrong
+   build/scansim/iqf_top/fast_split: scan shift: 20 chains, 29008 edges, 550533 strobes checked, 0 mismatches; ... 444705 reads checked, 0 wrong
+   no_clock: Error: scan_sdf.tcl, 103 scan_sdf: 0 clock instances and 0 clock ports found
+   antenna: PASS: iqf_top final.gds: no marker over 31 rules
+   iqf_link: 25 files in build/handoff/iqf_link
+   iqf_top: 25 files in build/handoff/iqf_top
+
+The split-derate SDF of the top took the late derate on 43,105 delay lines of
+6,697 clock-network instances and the port ``clk_test``, and the early one on
+851,166 others; of the partition, on 8,478 lines of 1,219 instances and
+174,931 others.
+
+The GDS files and final netlists have the hashes of the release run at
+f35c69b and of the run at d475a55, and the sign-off figures, the clock tree,
+the stagger steps, the scan and reset simulations, the layout targets and the
+stricter antenna check came out the same as at d475a55. Flat timing gave the
+same figures; at the slow corner in ``capture`` two SRAM inputs tie for the
+worst hold (0.280 ns), and this run named the one of ``u_link2`` where the
+run at d475a55 named that of ``u_link0``. ``runs/signoff.csv`` was rewritten
+with the same content. Top-level drop maps of ``shift`` in ``doc/img`` are
+this run's, and show the corrected shift configuration.
+
+Not run or not met in this run: metal density and fill, the kit's extra DRC
+rules under ``--release`` (the whole runs ran them; no release run was made at
+8041f38), and the two mutants that no port shows.

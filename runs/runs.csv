@@ -70,3 +70,5 @@ iqf_top,release_1.0,2026-12-26,f35c69b,signoff,0.00,0.00,0.055,0,0,615348,fresh 
 iqf_link,clean_run_d475a55,2026-12-26,d475a55,signoff,0.00,0.00,0.062,0,0,609898,uninterrupted fresh-clone make signoff 114 min status 0; SIGNOFF PASS 28 checks; every project check passed; GDS and netlist hashes equal to release 1.0
 iqf_top,clean_run_d475a55,2026-12-26,d475a55,signoff,0.00,0.00,0.055,0,0,615348,same run; SIGNOFF PASS 29 checks; shift power 52.983 mW; hand-off 25 files a level
 iqf_top,hierarchy_all_modes,2026-12-26,29fabdc,flat_hierarchy,,,,,n/a,,views against flat in func typ and capture/shift slow/fast on release 1.0 layouts; 0 optimistic; 4 reset paths under a latency-free bound read 1.24 ns optimistic through the views and are listed
+iqf_link,clean_run_8041f38,2026-12-26,8041f38,signoff,0.00,0.00,0.062,0,0,609898,uninterrupted fresh-clone make signoff 102 min status 0 with split-derate scan runs and the hierarchy check in every mode; SIGNOFF PASS 28 checks; hashes equal to release 1.0
+iqf_top,clean_run_8041f38,2026-12-26,8041f38,signoff,0.00,0.00,0.055,0,0,615348,same run; SIGNOFF PASS 29 checks; flat against hierarchy 0 optimistic in 7 sessions; fast_split scan 0 mismatches; hand-off 25 files a level
