@@ -286,6 +286,15 @@ run at d475a55 named that of ``u_link0``. ``runs/signoff.csv`` was rewritten
 with the same content. Top-level drop maps of ``shift`` in ``doc/img`` are
 this run's, and show the corrected shift configuration.
 
-Not run or not met in this run: metal density and fill, the kit's extra DRC
-rules under ``--release`` (the whole runs ran them; no release run was made at
-8041f38), and the two mutants that no port shows.
+In the same clone and on the same layouts, ``signoff run --release -j 7``
+then ran on both levels side by side, from 09:56 to 10:21:
+
+.. code-block:: text
+
+   SIGNOFF PASS iqf_link: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS iqf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+Not run or not met: metal density and fill, the kit's extra DRC rules in the
+release runs (the whole runs ran them and passed), and the two mutants that no
+port shows.
