@@ -268,5 +268,6 @@ In ``shift`` at the slow corner the four reset keys read 3.629 to 4.512 ns
 through the views against 2.392 to 3.645 ns flat. The ``func`` sessions at the
 slow and fast corners are those of the release run. The table without the
 path-delay marks fails as a bad input (``make flat-hierarchy-negative``).
-These sessions ran by make outside a whole ``make signoff``; the next such run
-holds all seven.
+These sessions ran by make outside a whole ``make signoff``. The uninterrupted
+``make signoff`` at 8041f38 then ran all seven and the negative cases, with
+the same figures (``runs/release.rst``).
