@@ -357,7 +357,9 @@ above ``NUM_CARRIERS``, and writes to read-only registers are refused with
    * - link + ``0x81``
      - RTD
      - R
-     - ``[19:0]`` last round-trip delay in ``clk_core`` cycles, ``[31]`` valid
+     - ``[19:0]`` last round-trip delay in ``clk_core`` cycles, ``[31]`` valid;
+       from release 1.1 a loss of hyperframe sync clears valid and leaves
+       ``[19:0]`` at the last measurement (see Round-trip delay)
    * - link + ``0x82``
      - TX_UNDERRUN
      - RW
@@ -400,6 +402,28 @@ the first. Only the hyperframe difference modulo 128 enters the product, which
 is all that 20 bits can hold. A TIMER load breaks the measurement of the
 hyperframes in flight at that moment, and the valid bit stays set.
 
+Valid bit from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 kept the valid bit, and the last delay, through a loss of
+hyperframe sync, so that after a change of fiber path software read the old
+delay marked valid until the next hyperframe arrived in sync. From release 1.1:
+
+- The valid bit clears when the link's receive side leaves hyperframe sync, on
+  the same event that counts RX_SYNC_LOSS (the ``stat_rx_sync_loss`` pulse of
+  the sync state machine). It reads 0 in every register read whose status word
+  is taken in the cycle after that pulse or later.
+- It stays clear while the link is out of sync (HUNT and VERIFY), since no
+  hyperframe event comes there.
+- The first hyperframe received in sync afterwards sets it again, with the delay
+  measured at that hyperframe, exactly as the first hyperframe after reset does.
+- While the valid bit is clear, ``[19:0]`` keeps the last delay measured before
+  the loss (zero if none was measured since reset). Software must not use it.
+- A core reset clears both, in sync or not, as before.
+- The other links' RTD registers are not affected.
+
+Requests that meet lists a loss of sync and a hyperframe event in one cycle.
+
 Requests that meet
 ------------------
 
@@ -431,6 +455,16 @@ Requests that meet
      - served normally
    * - counter write in the cycle its event pulses
      - the write wins and the counter reads zero
+   * - loss of hyperframe sync and a hyperframe event in one cycle at the
+       RTD unit (release 1.1)
+     - the loss wins: valid reads 0; ``[19:0]`` takes that hyperframe's
+       measurement, which software ignores while valid is 0. The sync state
+       machine cannot present both in one cycle: at the unit, a loss comes one
+       cycle after the word 0 check that decides it and a hyperframe event
+       three cycles after its check, and checks are 32 cycles apart. The rule
+       holds for the unit's inputs alone. At the ports, the nearest case is a
+       hyperframe's own word 0 found bad as the fourth bad frame: sync is lost,
+       no hyperframe event comes, and valid reads 0
    * - TIMER write while a previous load is waiting
      - the later write wins
    * - two links reading one table

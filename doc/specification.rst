@@ -371,6 +371,18 @@ In SYNC, word 0 of basic frame 0 of each hyperframe pulses ``stat_rx_hf`` with
 its ``stat_rx_hfn`` and ``stat_rx_bfn``, exactly ``L_HF = 3`` cycles after the
 word is at ``link_rx_data``. ``mgmt_rx_word`` takes word 1 of that basic frame.
 
+Round-trip delay
+~~~~~~~~~~~~~~~~
+
+``iqf_rtd`` in the top measures each link's round-trip delay at every
+``stat_rx_hf`` and sets its valid bit (:doc:`interface`, Round-trip delay).
+From release 1.1 it also takes the link's ``stat_rx_sync_loss``: the pulse
+clears the valid bit from the next cycle, the first hyperframe in sync after it
+sets the bit again with a new delay, and the delay field keeps its last value
+while the bit is clear. A loss and a hyperframe event in one cycle leave the
+bit clear. Release 1.1 makes this change as a functional ECO on the released
+top's layout; the partition is that of release 1.0.
+
 Store
 ~~~~~
 
