@@ -93,12 +93,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 RECORD ?=
 
 .PHONY: signoff signoff-iqf_link signoff-iqf_top signoff-shift project-checks
-signoff: route
+signoff: route eco
 	$(MAKE) signoff-iqf_link
-	$(MAKE) signoff-iqf_top
-	$(MAKE) signoff-shift
-	$(MAKE) ir-maps
-	$(MAKE) -k -j $(CHECK_JOBS) project-checks
+	$(MAKE) -j 2 signoff-iqf_top signoff-eco
+	$(MAKE) -j 2 signoff-shift signoff-eco-shift
+	$(MAKE) ir-maps eco-ir-maps
+	$(MAKE) -k -j $(CHECK_JOBS) project-checks eco-checks eco-sim
 	$(MAKE) handoff
 
 signoff-iqf_link signoff-iqf_top: signoff-%:
@@ -132,8 +132,8 @@ $(CI)/%.bench: FORCE
 	tail -1 $(CI)/$*.log > $@
 
 ci:
-	$(MAKE) -k -j4 $(CI)/iqf_link.bench $(CI)/iqf_top.bench ci-flow ci-top sim
-	@cat $(CI)/iqf_link.bench $(CI)/iqf_top.bench
+	$(MAKE) -k -j4 $(CI)/iqf_link.bench $(CI)/iqf_top.bench $(CI)/iqf_top_eco.bench ci-flow ci-top sim eco-sim eco-formal
+	@cat $(CI)/iqf_link.bench $(CI)/iqf_top.bench $(CI)/iqf_top_eco.bench
 
 .PHONY: ci-flow ci-top
 ifneq ($(wildcard tools/layout.mk),)
@@ -143,6 +143,10 @@ endif
 ci-top: $(BUILD)/iqf_top/early.pass
 
 include mk/timing_checks.mk
+include mk/eco.mk
+ifneq ($(wildcard tools/layout.mk),)
+include tools/eco.mk
+endif
 include mk/handoff.mk
 include tools/handoff.mk
 
