@@ -86,16 +86,18 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 early: $(BUILD)/iqf_link/early.pass $(BUILD)/iqf_top/early.pass
 
-# Whole sign-off from a clean checkout: both levels to GDS, the partition's run first, since the top's
-# levels check reads it, then the shift workload's power and drop at each level, then the project's own
-# checks. RECORD=--record renews runs/signoff.csv.
+# Whole sign-off from a clean checkout: both levels of release 1.0 to GDS and the release 1.1 ECO on its
+# top, the partition's run first, since the tops' levels checks read it, then the shift workload's power
+# and drop at each level, then the project's own checks, and the hand-off of release 1.1. The runs go
+# one after the other, since each one with RECORD=--record renews its row of runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff
 RECORD ?=
 
 .PHONY: signoff signoff-iqf_link signoff-iqf_top signoff-shift project-checks
 signoff: route eco
 	$(MAKE) signoff-iqf_link
-	$(MAKE) -j 2 signoff-iqf_top signoff-eco
+	$(MAKE) signoff-iqf_top
+	$(MAKE) signoff-eco
 	$(MAKE) -j 2 signoff-shift signoff-eco-shift
 	$(MAKE) ir-maps eco-ir-maps
 	$(MAKE) -k -j $(CHECK_JOBS) project-checks eco-checks eco-sim
