@@ -26,12 +26,13 @@ plusargs = ["+test=rtd_sync"]
 start = "$release/iqf_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# the change: one gate ahead of each link's RTD valid register. The router may re-route neighbours of the
-# twelve nets that the gates join or drive, at most two for each of them.
+# The change: for each link, one gate ahead of the RTD valid register and one buffer beside the loss
+# pulse's shift gate. The router may re-route neighbours of the sixteen nets that these join or drive,
+# at most two for each of them.
 [[goal]]
 figure = "cells_added"
-min = 4
-max = 4
+min = 8
+max = 8
 
 [[goal]]
 figure = "cells_removed"
@@ -47,5 +48,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 12
-max = 36
+min = 16
+max = 48

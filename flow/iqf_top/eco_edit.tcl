@@ -4,11 +4,14 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 
 # The released top's routed database, copied in as release.odb. Release 1.1 clears each link's RTD valid
 # register on the link's loss of hyperframe sync: valid_next = (valid | event) & !loss, one gate ahead of
-# the register's D pin.
+# the register's D pin. The loss pulse's shift gate sits by the partition's pin, up to a strip's width
+# from the register, and its nor2b_1 already drives the event counter, so the new branch starts at a
+# buffer beside it.
 open_corners release
 read_built_constraints
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sg13g2_nor2b_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -55,21 +58,30 @@ foreach link [lsort [get_cells -hier -filter "ref_name == $partition"]] {
   if {[llength $gates] != 1} {
     error "eco: link $index loss pin reaches [llength $gates] shift gates"
   }
-  set loss_net [[[lindex $gates 0] findITerm Y] getNet]
+  set shift_gate [lindex $gates 0]
+  set loss_net [[$shift_gate findITerm Y] getNet]
 
-  # new gate at the register, legalized below
+  # buffer at the shift gate, new gate at the register, both legalized below
+  set buffer [odb::dbInst_create $block $buffer_master eco_rtd_loss_buffer_$index]
+  set branch_net [odb::dbNet_create $block eco_rtd_loss_$index]
+  [$buffer findITerm A] connect $loss_net
+  [$buffer findITerm X] connect $branch_net
+  $buffer setLocation {*}[$shift_gate getLocation]
+  $buffer setPlacementStatus PLACED
+
   set gate [odb::dbInst_create $block $gate_master eco_rtd_valid_clear_$index]
   set cleared_net [odb::dbNet_create $block eco_rtd_valid_next_$index]
   $d_pin disconnect
   $d_pin connect $cleared_net
-  [$gate findITerm A] connect $loss_net
+  [$gate findITerm A] connect $branch_net
   [$gate findITerm B_N] connect $next_net
   [$gate findITerm Y] connect $cleared_net
   $gate setLocation {*}[$register getLocation]
   $gate setPlacementStatus PLACED
-  puts "eco: link $index [$register getName] D from [$next_net getName] through [$gate getName], loss [$loss_net getName]"
-  lappend added $gate
-  lappend touched $next_net $loss_net $cleared_net
+  puts "eco: link $index [$register getName] D from [$next_net getName] through [$gate getName],\
+    loss [$loss_net getName] of [$shift_gate getName] through [$buffer getName]"
+  lappend added $buffer $gate
+  lappend touched $next_net $loss_net $branch_net $cleared_net
 }
 join_regions
 global_connect

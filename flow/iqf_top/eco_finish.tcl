@@ -24,7 +24,8 @@ report_corner_paths final
 foreach corner {slow fast} {
   foreach gate [lsort [get_cells eco_rtd_valid_clear_*]] {
     set name [get_full_name $gate]
-    set loss_driver [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"]
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"]]
+    set loss_driver [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/A]] -filter "direction == output"]
     set gate_paths [list [find_timing_paths -through [get_pins $name/Y] -corner $corner -path_delay max] \
       [find_timing_paths -through [get_pins $name/Y] -corner $corner -path_delay min]]
     set loss_paths [list [find_timing_paths -through $loss_driver -corner $corner -path_delay max] \
