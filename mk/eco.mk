@@ -182,6 +182,7 @@ FORMAL_FILES := tests/formal/rtd_valid.sv tests/formal/rtd_valid.sby
 
 # $(call rtd_formal,CASE,UNIT) copies the unit and the proof into the case's folder and runs it
 define rtd_formal
+	@mkdir -p $(ECO_TOP)
 	rm -rf $(ECO_FORMAL)/$(1)
 	mkdir -p $(ECO_FORMAL)/$(1)
 	cp $(2) $(ECO_FORMAL)/$(1)/iqf_rtd.sv
