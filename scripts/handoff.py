@@ -41,8 +41,12 @@ def read_report(run):
     return path, report
 
 
-# the report names its inputs as the run was given them (build/LEVEL/final.def), so they are found by their end
-def recorded_hash(report, tail):
+# The report names its inputs as the run was given them (build/LEVEL/final.def), so they are found by
+# their path, or else by their end. An ECO's report also names the start of its frozen items, which
+# ends alike.
+def recorded_hash(report, tail, path=None):
+    if path is not None and os.path.normpath(path) in report["inputs"]:
+        return report["inputs"][os.path.normpath(path)]
     found = [value for key, value in report["inputs"].items() if key == tail or key.endswith("/" + tail)]
     if len(found) > 1:
         fail(f"the sign-off report lists {len(found)} inputs ending in {tail}")
@@ -72,10 +76,10 @@ def signed_off(options):
 
     # the run's extraction is of this layout: by the DEF's hash where the report has it, else by date
     definition = os.path.join(layout, "final.def")
-    recorded_def = recorded_hash(report, f"{level}/final.def")
+    recorded_def = recorded_hash(report, f"{level}/final.def", definition)
     if recorded_def is not None and recorded_def != sha256(definition):
         fail(f"{definition} differs from the DEF that {report_path} signed off")
-    recorded_gds = recorded_hash(report, f"{level}/final.gds")
+    recorded_gds = recorded_hash(report, f"{level}/final.gds", os.path.join(layout, "final.gds"))
     if recorded_gds is not None and recorded_gds != sha256(os.path.join(layout, "final.gds")):
         fail(f"{layout}/final.gds differs from the GDS that {report_path} signed off")
     parasitics = {}
