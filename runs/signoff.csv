@@ -34,3 +34,21 @@ iqf_top,setup_slack_ns,1.00291
 iqf_top,synth_cells,19616
 iqf_top,timed_endpoints,56670
 iqf_top,wire_length_um,3.71991e+06
+iqf_top_eco,bench_payload_bits_per_frame,1920
+iqf_top_eco,bench_shift_end_ns,19655
+iqf_top_eco,bench_shift_start_ns,3646
+iqf_top_eco,bench_window_end_ns,152413
+iqf_top_eco,bench_window_start_ns,140133
+iqf_top_eco,cell_area_um2,615421
+iqf_top_eco,core_area_um2,8.20726e+06
+iqf_top_eco,die_area_um2,8.35056e+06
+iqf_top_eco,excepted_endpoints,18476
+iqf_top_eco,exceptions,25
+iqf_top_eco,hold_slack_ns,0.055482
+iqf_top_eco,max_delays_ns,8
+iqf_top_eco,period_ns,8.138
+iqf_top_eco,power_mw,163.737
+iqf_top_eco,setup_slack_ns,1.00284
+iqf_top_eco,synth_cells,19622
+iqf_top_eco,timed_endpoints,56670
+iqf_top_eco,wire_length_um,3.7216e+06
