@@ -15,12 +15,25 @@ f35c69b and the release runs of both levels on the same layouts
 (``runs/release.rst``). Outline, pins and taps are measured in that layout's
 DEF, whose floorplan and grid are those of 3ad5dda.
 
+Release 1.1 is a functional ECO on release 1.0's routed top, and ``make
+handoff`` delivers that top (``build/eco/iqf_top``) beside release 1.0's
+partition. Its sign-off holds the ports, pin shapes, pin order, outline, clock
+tree and every placed cell equal to release 1.0's, so the outline, pins, taps,
+clocks and port budgets below hold for it unchanged. Eight cells were added in
+the strip, and the RTD register's valid bit now clears on a loss of sync
+(``doc/interface.rst``, Round-trip delay). The ECO'd top's slack, drop and
+power equal release 1.0's at the precision given below, in the ``make
+signoff`` run of release 1.1 at c97c38d (``runs/eco_rtd_valid.rst``).
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level under
-``build/handoff/LEVEL/``, where ``LEVEL`` is ``iqf_top`` or ``iqf_link``. It
-copies a layout only together with the sign-off run that passed it. The DEF and
+``build/handoff/LEVEL/``, where ``LEVEL`` is ``iqf_top`` or ``iqf_link``. The
+top's files come from the release 1.1 ECO (``build/eco/iqf_top`` and its runs
+under ``build/eco/signoff``), and the manifest names that database as their
+source. It copies a layout only together with the sign-off run that passed
+it. The DEF and
 GDS must carry the hashes that the run recorded, and each mode's constraints
 must be the ones the run read. The chip needs the views of ``iqf_top``. Those
 of ``iqf_link`` serve flat analysis of the block, because the top's netlist

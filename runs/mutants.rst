@@ -193,3 +193,21 @@ tables (widths 12, 14, 15 and 16, rates of 5, 6.5, 7 and 7.5 samples a frame,
 packed or a word apart, at offsets of 0, 20 and 40 bits) gave the same samples
 as the RTL, no drop and at most four beats fewer in 64 frames. From zeros the
 action extracts from the wrong words, as in the table above.
+
+Release 1.1
+-----------
+
+The ECO's configuration draws its mutants from the patched copy
+(``build/eco/src``) and runs the twelve bench runs of the patched bench with
+the extra run ``test=rtd_sync``. In the whole run of the ECO'd top at c97c38d
+it caught 30 of 30 over all modules and 19 of 20 in control logic, 100% and
+95% by the twelve runs alone. The draw is release 1.0's, with one mutant now
+in ``iqf_rtd``, the delay register's bit 12 stuck at 0, which ``test=sync``
+catches. The survivor is the scheduler's ``cmd_valid`` of the table above.
+Coverage is 99.9% of lines and 99.4% of branches.
+
+No drawn mutant falls on the valid bit's new logic. A scratch copy of the RTL
+with the hyperframe event ahead of the loss (``tests/cases/rtd_faults.py``)
+passes all thirteen runs in the simulator, because the ports cannot bring both
+to the RTD unit in one cycle. ``make eco-formal``
+answers it: the proof fails on that copy.

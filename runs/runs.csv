@@ -72,3 +72,7 @@ iqf_top,clean_run_d475a55,2026-12-26,d475a55,signoff,0.00,0.00,0.055,0,0,615348,
 iqf_top,hierarchy_all_modes,2026-12-26,29fabdc,flat_hierarchy,,,,,n/a,,views against flat in func typ and capture/shift slow/fast on release 1.0 layouts; 0 optimistic; 4 reset paths under a latency-free bound read 1.24 ns optimistic through the views and are listed
 iqf_link,clean_run_8041f38,2026-12-26,8041f38,signoff,0.00,0.00,0.062,0,0,609898,uninterrupted fresh-clone make signoff 102 min status 0 with split-derate scan runs and the hierarchy check in every mode; SIGNOFF PASS 28 checks; hashes equal to release 1.0
 iqf_top,clean_run_8041f38,2026-12-26,8041f38,signoff,0.00,0.00,0.055,0,0,615348,same run; SIGNOFF PASS 29 checks; flat against hierarchy 0 optimistic in 7 sessions; fast_split scan 0 mismatches; hand-off 25 files a level
+iqf_link,release_1_1,2026-12-26,c97c38d,signoff,+0.645,0.00,+0.062,0,0,609898,fresh-clone make signoff of release 1.1 with the locked limits beside it; partition of release 1.0 rebuilt to its hashes; SIGNOFF PASS 29 checks with lock
+iqf_top,release_1_1,2026-12-26,c97c38d,signoff,+1.003,0.00,+0.055,0,0,615348,same run; release 1.0's top rebuilt to its hashes (GDS 770c86bad26e860d); SIGNOFF PASS 30 checks with lock
+iqf_top_eco,release_1_1,2026-12-26,c97c38d,eco,+1.003,0.00,+0.055,0,0,615421,same run; RTD valid ECO on release 1.0's top: 8 cells added, 0 moved, 16 nets touched, 39 rerouted; stages 10 s; SIGNOFF PASS 31 checks with frozen and goals
+iqf_top_eco,first_eco_no_buffer,2026-12-26,9e5835f,eco,+1.003,0.00,+0.055,0,0,615385,working build; its whole sign-off passed 31 checks with only record failing (no row yet) but in the flow timing loss pulse taken straight to the new gate; shift gate slew 1.79 ns and link 2's loss path +2.829 to +1.147 ns (slow); a buffer beside each shift gate followed (126407d)
