@@ -68,6 +68,10 @@ Verdicts
      - 9 of 9 checks passed
      - power, ir, grid at the partition and at both tops
      -
+   * - ECO'd top, ``--release``, afterwards in the same clone at 0a4c199
+     - SIGNOFF PASS
+     - 32 passed, record among them; rebuilt, faults not applicable
+     - 1,875 (mutants)
 
 The lock check passed at every level, since the clone had the locked limits
 beside it. Record is not applicable in a run that writes the record.
@@ -147,8 +151,10 @@ with that fix, is still to be made.
 Not run or not met in this run
 ------------------------------
 
-- ``signoff run --release`` was not run on the ECO'd top. Its whole run
-  passed with the extra bench run, which a release run leaves out, and its
-  coverage and mutant figures by the twelve runs alone are in the report
-  (99.9% and 99.4%, 100% and 95%).
+- ``signoff run --release`` ran on the ECO'd top alone, after the make run
+  and beside a CI run, not on the partition or on release 1.0's top. A
+  release run leaves the extra bench run out, and the coverage and mutant
+  figures by the twelve runs alone are the same (99.9% and 99.4%, 100% and
+  95%). It leaves out the kit's extra DRC rules for a release of over 10,000
+  cells, which the whole run included.
 - Metal density and fill are not checked, as in release 1.0.
