@@ -23,7 +23,8 @@ clocks and port budgets below hold for it unchanged. Eight cells were added in
 the strip, and the RTD register's valid bit now clears on a loss of sync
 (``doc/interface.rst``, Round-trip delay). The ECO'd top's slack, drop and
 power equal release 1.0's at the precision given below, in the ``make
-signoff`` run of release 1.1 at c97c38d (``runs/eco_rtd_valid.rst``).
+signoff`` run of release 1.1 at 99fa3d1 (``runs/eco_rtd_valid.rst``,
+``runs/release_1_1.rst``).
 
 Hand-off views
 --------------

@@ -8,9 +8,11 @@ made as a functional ECO on the routed database of release 1.0's top, and the
 partition is the release's, untouched. ``eco/rtl.patch`` gives ``iqf_rtd`` the
 link's shift-gated ``stat_rx_sync_loss`` pulse, and ``eco/bench.patch`` adds
 the bench's checks. make applies both to a copy in ``build/eco/src``. The
-figures below are from the ``make signoff`` run of release 1.1 at c97c38d
+figures below are from the ``make signoff`` run at c97c38d
 (``runs/release_1_1.rst``), where the ECO ran on the top that the same run had
-rebuilt to release 1.0's hashes.
+rebuilt to release 1.0's hashes. The run of release 1.1 at 99fa3d1 rebuilt the
+same GDS and DEF and gave the same sign-off figures, all but the simulators'
+times.
 
 The netlist change
 ------------------

@@ -199,9 +199,9 @@ Release 1.1
 
 The ECO's configuration draws its mutants from the patched copy
 (``build/eco/src``) and runs the twelve bench runs of the patched bench with
-the extra run ``test=rtd_sync``. In the whole run of the ECO'd top at c97c38d
-it caught 30 of 30 over all modules and 19 of 20 in control logic, 100% and
-95% by the twelve runs alone. The draw is release 1.0's, with one mutant now
+the extra run ``test=rtd_sync``. In the whole run of the ECO'd top at c97c38d,
+and again at 99fa3d1 with the same figures, it caught 30 of 30 over all
+modules and 19 of 20 in control logic, 100% and 95% by the twelve runs alone. The draw is release 1.0's, with one mutant now
 in ``iqf_rtd``, the delay register's bit 12 stuck at 0, which ``test=sync``
 catches. The survivor is the scheduler's ``cmd_valid`` of the table above.
 Coverage is 99.9% of lines and 99.4% of branches.

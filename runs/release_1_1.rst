@@ -1,27 +1,34 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit c97c38d. A fresh clone of that commit at
-``/work/release11``, with the locked limits beside it, an empty build folder and
+Release 1.1 is commit 99fa3d1. A fresh clone of that commit at
+``/work/release12``, with the locked limits beside it, an empty build folder and
 an empty home folder, ran ``make signoff RECORD=--record CHECK_JOBS=5`` on this
-machine from 14:03 to 17:04 on 26 December, 181 minutes, beside a CI run and
-some short scratch runs. Every sign-off run and every project check passed,
-and the last step, the hand-off, stopped with status 2 (below). It laid
-release 1.0 out from the RTL, ran the ECO of release 1.1 on
-its top, and had both GDS files of release 1.0 and the ECO'd top's at 14:12.
-The three ECO stages took 10 s and the ECO's GDS merge 8 s (the logs' times).
-Then came the whole sign-off runs of the partition, release 1.0's top and the
-ECO'd top, one after the other, the shift configurations of both tops, the IR
-maps, every project check of both tops, the patched bench and the hand-off.
-After c97c38d, 0a4c199 mended the hand-off script, and the other commits
-change only documents and run records, with ``runs/signoff.csv`` and the IR
-maps that this run wrote.
+machine from 17:57 to 21:17 on 26 December, 200 minutes, and ended with status
+0. Every sign-off run, every project check and the hand-off passed. The run
+laid release 1.0 out from the RTL, ran the ECO of release 1.1 on its top, and
+had both GDS files of release 1.0 and the ECO'd top's at 18:03. Then came the
+whole sign-off runs of the partition (to 18:30), release 1.0's top (18:53) and
+the ECO'd top (19:17), one after the other, the shift configurations of both
+tops and the IR maps (19:26), every project check of both tops and the patched
+bench (to 21:16), and the hand-off (21:17). The stricter antenna deck, on both
+tops side by side, was the last check to end. From 20:56 two release runs
+(below) shared the machine. The run left the clone unchanged: the
+``runs/signoff.csv`` it renewed and the IR maps it drew equal the committed
+ones.
+
+An earlier run of the same kind at c97c38d passed every sign-off level and
+every project check, and stopped at the hand-off (last section). Between
+c97c38d and 99fa3d1 only ``scripts/handoff.py`` (0a4c199), documents, run
+records and the IR maps that the earlier run drew changed; no RTL, bench,
+patch, constraint, layout script or sign-off configuration did.
 
 Release 1.0 rebuilt
 -------------------
 
 The layouts of release 1.0 are byte for byte those of its record
-(``runs/release.rst``):
+(``runs/release.rst``), and the ECO'd top's those of the earlier run at
+c97c38d:
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +47,8 @@ The layouts of release 1.0 are byte for byte those of its record
      - ``a7389843bb4c2978``
    * - ``build/eco/iqf_top/final.def`` (ECO)
      - ``fb014e0f7b36ac37``
+   * - ``build/eco/iqf_top/final.v`` (ECO)
+     - ``f7e3485161481de6``
 
 Verdicts
 --------
@@ -54,27 +63,58 @@ Verdicts
    * - partition, whole run (``--record``)
      - SIGNOFF PASS
      - 29 passed; frozen, rebuilt, levels, faults, record not applicable
-     - 1,250 (drc)
+     - 1,604 (drc)
    * - release 1.0's top, whole run (``--record``)
      - SIGNOFF PASS
      - 30 passed; frozen, rebuilt, faults, record not applicable
-     - 1,198 (drc)
+     - 1,299 (drc)
    * - ECO'd top, whole run (``--record``)
      - SIGNOFF PASS
      - 31 passed, lock, frozen, levels and goals among them; rebuilt,
        faults, record not applicable
-     - 1,202 (drc)
+     - 1,376 (drc)
    * - shift configurations, ``--only power,ir,grid``
      - 9 of 9 checks passed
      - power, ir, grid at the partition and at both tops
      -
-   * - ECO'd top, ``--release``, afterwards in the same clone at 0a4c199
+   * - partition, ``--release -j 5``, in the same clone from 20:56
      - SIGNOFF PASS
-     - 32 passed, record among them; rebuilt, faults not applicable
-     - 1,875 (mutants)
+     - 30 passed, lock and record among them; frozen, rebuilt, levels,
+       faults not applicable
+     - 1,245 (mutants)
+   * - release 1.0's top, ``--release -j 5``, in the same clone from 20:57
+     - SIGNOFF PASS
+     - 31 passed, lock and record among them; frozen, rebuilt, faults not
+       applicable
+     - 1,567 (mutants)
+   * - ECO'd top, ``--release -j 5``, in the same clone from 21:18
+     - SIGNOFF PASS
+     - 32 passed, lock, frozen, goals and record among them; rebuilt, faults
+       not applicable
+     - 1,463 (mutants)
 
 The lock check passed at every level, since the clone had the locked limits
-beside it. Record is not applicable in a run that writes the record.
+beside it. Record is not applicable in a run that writes the record, and
+passes in the release runs, which compare with ``runs/signoff.csv``. The
+three release runs started after the make run's sign-off runs had ended, so
+they judged the same files; the first start of the top's release run ended
+at once with status 1 and wrote no log, and the second start is the one
+listed.
+
+The last lines of the six logs (``build/signoff/*.log``,
+``build/eco/signoff/iqf_top.log`` and the three release runs' logs):
+
+.. code-block:: text
+
+   SIGNOFF PASS iqf_link: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS iqf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS iqf_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS iqf_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS iqf_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS iqf_top_eco: 32 passed; not applicable: rebuilt, faults
+
+The shift configurations each gave ``SIGNOFF PARTIAL`` with power, ir and
+grid passed, as ``--only`` leaves the rest out; none is a sign-off verdict.
 
 Project checks
 --------------
@@ -129,7 +169,27 @@ release 1.0's RTL.
 Hand-off
 --------
 
-The hand-off stopped at the ECO'd top:
+``make handoff`` wrote 25 files for each level: the odb, GDS, LEF, Liberty
+at three corners, netlists with and without supply pins, SPEF at three
+corners, SDC for three modes at three corners, the chain order, the IR maps
+and a MANIFEST. The top's come from ``build/eco/iqf_top/final.odb`` and its
+sign-off run under ``build/eco/signoff``; the manifest's GDS line reads:
+
+.. code-block:: text
+
+   iqf_top.gds  93531298  a7389843bb4c2978...  build/eco/iqf_top/final.gds (sign-off run build/eco/signoff/iqf_top, verdict PASS)
+
+Afterwards, in the same clone, ``make handoff-negative`` failed each of its
+bad inputs with its own message (a changed DEF, a changed SDC, a missing and a
+stale SPEF, a view from another database, an empty file).
+
+Earlier run at c97c38d
+----------------------
+
+A fresh clone of c97c38d at ``/work/release11`` ran the same command from 14:03
+to 17:04 on 26 December, 181 minutes, beside a CI run. It rebuilt the same
+hashes, passed the same sign-off runs (29, 30 and 31 checks) and every project
+check, and stopped at its last step with status 2:
 
 .. code-block:: text
 
@@ -138,23 +198,15 @@ The hand-off stopped at the ECO'd top:
 The ECO's report names its own DEF (``build/eco/iqf_top/final.def``) and the
 start of its frozen items (``build/iqf_top/final.def``), and
 ``scripts/handoff.py`` looked the signed-off DEF up by its end alone. Since
-0a4c199 it looks a DEF or GDS up by its path first. In the same clone, moved
-to 0a4c199, ``make handoff`` took 29 s and wrote 25 files for each level, the
-top's from ``build/eco/iqf_top/final.odb`` and its sign-off runs under
-``build/eco/signoff``, and ``make handoff-negative`` failed each of its seven
-bad inputs with its own message. No layout, constraint or sign-off
-configuration changed.
-
-An uninterrupted ``make signoff`` that ends with the hand-off, at a commit
-with that fix, is still to be made.
+0a4c199 it looks a DEF or GDS up by its path first. In that clone, moved to
+0a4c199, ``make handoff`` passed and ``signoff run --release`` passed 32
+checks on the ECO'd top (longest check 1,875 s, mutants).
 
 Not run or not met in this run
 ------------------------------
 
-- ``signoff run --release`` ran on the ECO'd top alone, after the make run
-  and beside a CI run, not on the partition or on release 1.0's top. A
-  release run leaves the extra bench run out, and the coverage and mutant
-  figures by the twelve runs alone are the same (99.9% and 99.4%, 100% and
-  95%). It leaves out the kit's extra DRC rules for a release of over 10,000
-  cells, which the whole run included.
+- A release run leaves the ECO's extra bench run out, and its coverage and
+  mutant figures by the twelve runs alone are the same (99.9% and 99.4%, 100%
+  and 95%). It leaves out the kit's extra DRC rules for a release of over
+  10,000 cells, which the whole run included.
 - Metal density and fill are not checked, as in release 1.0.

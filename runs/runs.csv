@@ -49,7 +49,7 @@ iqf_top,o1_adjust,2026-12-25,89cc0e1+,global_route,,,,85,n/a,,adjustments 0.3/0.
 iqf_top,strip48,2026-12-25,89cc0e1+,global_route,-0.03,-0.03,0.07,0,n/a,,strip sized for 48% (249.6 um) routes; two repair rounds leave -0.030 ns on the read mux and one slew pin
 iqf_top,strip48_round3,2026-12-25,89cc0e1+,global_route,-7.30,-7.30,0.07,0,n/a,,third round +0.433 ns; then a hold buffer legalized far off in the crowded port column drives 0.758 pF on link0_tx_k[2]
 iqf_link,outline48,2026-12-25,fb32735,finish,0.00,0.00,0.07,0,0,609898,growth 1.17 over the scan netlist: 1446.24 x 1175.58 um; routed utilization 47.9%; slow setup 0.622 fast hold 0.073
-iqf_top,outline52,2026-12-25,fb32735,finish,0.00,0.00,0.07,0,0,609891,growth 1.21 and a 19.2 um column: 1723.68 x 4845.96 um, strip 238.08 um at 52.1%; slow 0.816/0.284 fast 2.902/0.070; no router DRC
+iqf_top,outline52,2026-12-25,fb32735,finish,0.00,0.00,0.07,0,0,609891,"growth 1.21 and a 19.2 um column: 1723.68 x 4845.96 um, strip 238.08 um at 52.1%; slow 0.816/0.284 fast 2.902/0.070; no router DRC"
 iqf_link,signoff_whole_outline48,2026-12-25,d4ab724,signoff,0.00,0.00,0.07,0,0,609898,27 checks pass; coverage fails only on its stale pending row; record open
 iqf_top,signoff_whole_outline52,2026-12-25,d4ab724,signoff,0.68,0.00,-0.04,0,,609891,hold shift fast -0.043 (38 ends) typ -0.020 on the register handshake; lock fails on a pin-timed budget; gatesim and coverage pass
 iqf_top,shift_hold_floor,2026-12-25,55521e0,finish,0.00,0.00,0.10,0,0,,0.5 ns floor on the handshake's clk_reg paths in the layout constraints; slow 1.110/0.325 fast 2.905/0.100; sign-off slack 66 of 66
@@ -72,7 +72,10 @@ iqf_top,clean_run_d475a55,2026-12-26,d475a55,signoff,0.00,0.00,0.055,0,0,615348,
 iqf_top,hierarchy_all_modes,2026-12-26,29fabdc,flat_hierarchy,,,,,n/a,,views against flat in func typ and capture/shift slow/fast on release 1.0 layouts; 0 optimistic; 4 reset paths under a latency-free bound read 1.24 ns optimistic through the views and are listed
 iqf_link,clean_run_8041f38,2026-12-26,8041f38,signoff,0.00,0.00,0.062,0,0,609898,uninterrupted fresh-clone make signoff 102 min status 0 with split-derate scan runs and the hierarchy check in every mode; SIGNOFF PASS 28 checks; hashes equal to release 1.0
 iqf_top,clean_run_8041f38,2026-12-26,8041f38,signoff,0.00,0.00,0.055,0,0,615348,same run; SIGNOFF PASS 29 checks; flat against hierarchy 0 optimistic in 7 sessions; fast_split scan 0 mismatches; hand-off 25 files a level
-iqf_link,release_1_1,2026-12-26,c97c38d,signoff,+0.645,0.00,+0.062,0,0,609898,fresh-clone make signoff of release 1.1 with the locked limits beside it; partition of release 1.0 rebuilt to its hashes; SIGNOFF PASS 29 checks with lock
-iqf_top,release_1_1,2026-12-26,c97c38d,signoff,+1.003,0.00,+0.055,0,0,615348,same run; release 1.0's top rebuilt to its hashes (GDS 770c86bad26e860d); SIGNOFF PASS 30 checks with lock
-iqf_top_eco,release_1_1,2026-12-26,c97c38d,eco,+1.003,0.00,+0.055,0,0,615421,same run; RTD valid ECO on release 1.0's top: 8 cells added, 0 moved, 16 nets touched, 39 rerouted; stages 10 s; SIGNOFF PASS 31 checks with frozen and goals
+iqf_link,release_1_1_c97c38d,2026-12-26,c97c38d,signoff,+0.645,0.00,+0.062,0,0,609898,fresh-clone make signoff at c97c38d with the locked limits beside it; stopped at the hand-off (script fault mended at 0a4c199); partition of release 1.0 rebuilt to its hashes; SIGNOFF PASS 29 checks with lock
+iqf_top,release_1_1_c97c38d,2026-12-26,c97c38d,signoff,+1.003,0.00,+0.055,0,0,615348,same run; release 1.0's top rebuilt to its hashes (GDS 770c86bad26e860d); SIGNOFF PASS 30 checks with lock
+iqf_top_eco,release_1_1_c97c38d,2026-12-26,c97c38d,eco,+1.003,0.00,+0.055,0,0,615421,"same run; RTD valid ECO on release 1.0's top: 8 cells added, 0 moved, 16 nets touched, 39 rerouted; stages 10 s; SIGNOFF PASS 31 checks with frozen and goals"
 iqf_top_eco,first_eco_no_buffer,2026-12-26,9e5835f,eco,+1.003,0.00,+0.055,0,0,615385,working build; its whole sign-off passed 31 checks with only record failing (no row yet) but in the flow timing loss pulse taken straight to the new gate; shift gate slew 1.79 ns and link 2's loss path +2.829 to +1.147 ns (slow); a buffer beside each shift gate followed (126407d)
+iqf_link,release_1_1,2026-12-26,99fa3d1,signoff,+0.645,0.00,+0.062,0,0,609898,release 1.1: fresh-clone make signoff with the locked limits beside it; 200 min; status 0; partition of release 1.0 rebuilt to its hashes; SIGNOFF PASS 29 checks with lock; --release PASS 30 checks in the same clone
+iqf_top,release_1_1,2026-12-26,99fa3d1,signoff,+1.003,0.00,+0.055,0,0,615348,same run; release 1.0's top rebuilt to its hashes (GDS 770c86bad26e860d); SIGNOFF PASS 30 checks with lock; --release PASS 31 checks in the same clone
+iqf_top_eco,release_1_1,2026-12-26,99fa3d1,eco,+1.003,0.00,+0.055,0,0,615421,same run; ECO GDS a7389843bb4c2978 as at c97c38d; SIGNOFF PASS 31 checks with lock frozen and goals; every project check passed; hand-off of the ECO'd top 25 files; --release PASS 32 checks in the same clone
