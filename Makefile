@@ -44,6 +44,7 @@ define stamp
 endef
 
 include tools/synth.mk
+include mk/bench.mk
 include tools/sim.mk
 include tools/sim_checks.mk
 include mk/partition_extract.mk
@@ -77,7 +78,7 @@ define early_rules
 $(BUILD)/$(1)/early.stamp: $(EARLY_$(1)) FORCE
 	$$(call stamp,$(EARLY_$(1)) $(EARLY_VIEWS_$(1)) signoff/$(1).toml signoff/$(1).limits.toml flow/sdc/common.sdc $(wildcard flow/sdc/$(1)_*.sdc) $(RTL_$(1)),early)
 
-$(BUILD)/$(1)/early.pass: $(BUILD)/$(1)/early.stamp
+$(BUILD)/$(1)/early.pass: $(BUILD)/$(1)/early.stamp | $(BENCH)/design.json
 	$(SIGNOFF_RUN) signoff/$(1).toml --early $(EARLY_$(1)) > $(BUILD)/$(1)/early.log 2>&1 || { tail -40 $(BUILD)/$(1)/early.log; exit 1; }
 	tail -1 $(BUILD)/$(1)/early.log | grep -q 'SIGNOFF PARTIAL' || { tail -40 $(BUILD)/$(1)/early.log; exit 1; }
 	tail -1 $(BUILD)/$(1)/early.log > $$@
@@ -86,31 +87,30 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 early: $(BUILD)/iqf_link/early.pass $(BUILD)/iqf_top/early.pass
 
-# Whole sign-off from a clean checkout: both levels of release 1.0 to GDS and the release 1.1 ECO on its
-# top, the partition's run first, since the tops' levels checks read it, then the shift workload's power
-# and drop at each level, then the project's own checks, and the hand-off of release 1.1. The runs go
-# one after the other, since each one with RECORD=--record renews its row of runs/signoff.csv.
+# Whole sign-off from a clean checkout: both levels to GDS, the partition's run first, since the top's
+# levels check reads it, then the shift workload's power and drop at each level, the drop maps, the
+# project's own checks and the hand-off. The runs go one after the other, since each one with
+# RECORD=--record renews its row of runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff
 RECORD ?=
 
 .PHONY: signoff signoff-iqf_link signoff-iqf_top signoff-shift project-checks
-signoff: route eco
+signoff: route bench-copy
 	$(MAKE) signoff-iqf_link
 	$(MAKE) signoff-iqf_top
-	$(MAKE) signoff-eco
-	$(MAKE) -j 2 signoff-shift signoff-eco-shift
-	$(MAKE) ir-maps eco-ir-maps
-	$(MAKE) -k -j $(CHECK_JOBS) project-checks eco-checks eco-sim
+	$(MAKE) signoff-shift
+	$(MAKE) ir-maps
+	$(MAKE) -k -j $(CHECK_JOBS) project-checks sim
 	$(MAKE) handoff
 
-signoff-iqf_link signoff-iqf_top: signoff-%:
+signoff-iqf_link signoff-iqf_top: signoff-%: | $(BENCH)/design.json
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF_RUN) signoff/$*.toml $(RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1 || true
 	tail -1 $(SIGNOFF_OUT)/$*.log
 	tail -1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS'
 
 # the shift workload's power, grid and drop, as a second configuration of each level
-signoff-shift:
+signoff-shift: | $(BENCH)/design.json
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF_RUN) signoff/iqf_link_shift.toml --only power,ir,grid -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iqf_link_shift > $(SIGNOFF_OUT)/iqf_link_shift.log 2>&1 || true
 	$(SIGNOFF_RUN) signoff/iqf_top_shift.toml --only power,ir,grid -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iqf_top_shift > $(SIGNOFF_OUT)/iqf_top_shift.log 2>&1 || true
@@ -120,7 +120,7 @@ signoff-shift:
 
 project-checks: layout-targets ir-maps-negative scan-sim scan-sim-negative reset-sim reset-sim-negative \
   flat-timing flat-timing-negative clock-tree-check clock-tree-check-negative stagger-check stagger-check-negative \
-  flat-hierarchy flat-hierarchy-negative antenna-strict
+  flat-hierarchy flat-hierarchy-negative antenna-strict rtd-formal
 
 # continuous integration
 CI := $(BUILD)/ci
@@ -128,14 +128,14 @@ CI := $(BUILD)/ci
 # the benches, their mutants and coverage; items on the pending lists leave the verdict open, not failed
 CI_CHECKS := lock,design,bench,mutants,coverage
 
-$(CI)/%.bench: FORCE
+$(CI)/%.bench: $(BENCH)/design.json FORCE
 	@mkdir -p $(CI)
 	$(SIGNOFF_RUN) signoff/$*.toml --only $(CI_CHECKS) --out $(CI)/$* > $(CI)/$*.log 2>&1 || { tail -40 $(CI)/$*.log; exit 1; }
 	tail -1 $(CI)/$*.log > $@
 
 ci:
-	$(MAKE) -k -j4 $(CI)/iqf_link.bench $(CI)/iqf_top.bench $(CI)/iqf_top_eco.bench ci-flow ci-top sim eco-sim eco-formal
-	@cat $(CI)/iqf_link.bench $(CI)/iqf_top.bench $(CI)/iqf_top_eco.bench
+	$(MAKE) -k -j4 $(CI)/iqf_link.bench $(CI)/iqf_top.bench ci-flow ci-top sim rtd-formal
+	@cat $(CI)/iqf_link.bench $(CI)/iqf_top.bench
 
 .PHONY: ci-flow ci-top
 ifneq ($(wildcard tools/layout.mk),)
@@ -145,12 +145,8 @@ endif
 ci-top: $(BUILD)/iqf_top/early.pass
 
 include mk/timing_checks.mk
-include mk/eco.mk
-ifneq ($(wildcard tools/layout.mk),)
-include tools/eco.mk
-endif
 include mk/handoff.mk
 include tools/handoff.mk
 
 clean:
-	rm -rf $(BUILD)/iqf_link $(BUILD)/iqf_top $(BUILD)/sweep $(CI)
+	rm -rf $(BUILD)/iqf_link $(BUILD)/iqf_top $(BUILD)/sweep $(BUILD)/bench $(BUILD)/formal $(CI)

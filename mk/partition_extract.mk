@@ -7,7 +7,7 @@ PARTITION_RC_FILES := $(foreach corner,$(PARTITION_RC_CORNERS),$(PARTITION_EXTRA
 $(BUILD)/iqf_link/extract.stamp: $(BUILD)/iqf_link/final.def FORCE
 	$(call stamp,$(BUILD)/iqf_link/final.def signoff/iqf_link.toml signoff/iqf_link.limits.toml,extract)
 
-$(BUILD)/iqf_link/extract.pass: $(BUILD)/iqf_link/extract.stamp
+$(BUILD)/iqf_link/extract.pass: $(BUILD)/iqf_link/extract.stamp | $(BENCH)/design.json
 	$(SIGNOFF_RUN) signoff/iqf_link.toml --only parasitics -j $(THREADS) --out $(PARTITION_EXTRACT) \
 	  > $(BUILD)/iqf_link/extract.log 2>&1 || { tail -20 $(BUILD)/iqf_link/extract.log; exit 1; }
 	tail -1 $(BUILD)/iqf_link/extract.log | grep -q 'SIGNOFF PARTIAL' || { tail -20 $(BUILD)/iqf_link/extract.log; exit 1; }

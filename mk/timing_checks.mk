@@ -22,7 +22,7 @@ $(FLAT)/%.layout.stamp: FORCE
 
 .PRECIOUS: $(FLAT)/%.layout.stamp
 
-$(FLAT)/%.extract: $(FLAT)/%.layout.stamp
+$(FLAT)/%.extract: $(FLAT)/%.layout.stamp | $(BENCH)/design.json
 	@mkdir -p $(FLAT)
 	$(SIGNOFF_RUN) signoff/$*.toml --only parasitics -j $(THREADS) --out $(FLAT)/$* > $(FLAT)/$*.extract.log 2>&1 \
 	  || { tail -20 $(FLAT)/$*.extract.log; exit 1; }

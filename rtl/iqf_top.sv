@@ -120,9 +120,21 @@ module iqf_top #(
     .q     (reg_sync_n)
   );
 
-  // test modes take the resets straight from the ports
-  assign core_rst_n = test_mode ? rst_core_n : core_sync_n;
-  assign reg_rst_n  = test_mode ? rst_reg_n : reg_sync_n;
+  // Test modes take the resets straight from the ports. The select is the kit's mux cell, so that
+  // synthesis keeps it whole and test_mode cuts the synchronizers' paths in the test modes.
+  iqf_clock_mux u_core_reset_mux (
+    .clk0 (core_sync_n),
+    .clk1 (rst_core_n),
+    .sel  (test_mode),
+    .clk  (core_rst_n)
+  );
+
+  iqf_clock_mux u_reg_reset_mux (
+    .clk0 (reg_sync_n),
+    .clk1 (rst_reg_n),
+    .sel  (test_mode),
+    .clk  (reg_rst_n)
+  );
 
   // baseband and link ports
   logic [3:0][BEAT_BITS-1:0] tx_port_beat;
@@ -491,14 +503,15 @@ module iqf_top #(
     );
 
     iqf_rtd u_rtd (
-      .clk    (top_clk),
-      .rst_n  (core_rst_n),
-      .stamp  (stamp),
-      .rx_hf  (rx_hf[l]),
-      .rx_hfn (rx_hfn[l]),
-      .rx_bfn (rx_bfn[l]),
-      .delay  (rtd_delay[l]),
-      .valid  (rtd_valid[l])
+      .clk       (top_clk),
+      .rst_n     (core_rst_n),
+      .stamp     (stamp),
+      .rx_hf     (rx_hf[l]),
+      .rx_hfn    (rx_hfn[l]),
+      .rx_bfn    (rx_bfn[l]),
+      .sync_loss (rx_sync_loss[l]),
+      .delay     (rtd_delay[l]),
+      .valid     (rtd_valid[l])
     );
   end
 

@@ -1,5 +1,6 @@
 include = "signoff/iqf_link.limits.toml"
-design = "designs/iqf_link.json"
+# the description that names the bench's patched copy, which make writes into the build folder
+design = "$build/bench/iqf_link.json"
 
 # make passes its build folder
 [vars]
@@ -114,3 +115,8 @@ reason = "flops become scan flops after the floorplan and are stitched into four
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition carries test_mode in its port list, but its reset comes synchronized from the top and its clock gates take scan_en, so nothing inside reads it"
+
+# release 1.2's power recovery: at least 10% below release 1.1's 36.9 mW at the workload
+[[goal]]
+figure = "power_mw"
+max = 33.2

@@ -1,5 +1,6 @@
 include = "signoff/iqf_top_common.toml"
-design = "design.json"
+# the description that names the bench's patched copy, which make writes into the build folder
+design = "$build/bench/design.json"
 
 # make passes its build folder
 [vars]
@@ -9,3 +10,16 @@ build = "build"
 synth = "$build/iqf_top/synth.v"
 def = "$build/iqf_top/final.def"
 gds = "$build/iqf_top/final.gds"
+
+# release 1.2's power recovery: at least 10% below release 1.1's 163.7 mW at the workload, the four
+# partitions included
+[[goal]]
+figure = "power_mw"
+max = 147.4
+
+# The bench allows twelve runs, so the run of the round-trip delay's valid bit across loss of sync
+# stands as a second bench of the same top, for coverage and mutants.
+[[extra_bench]]
+top = "iqf_tb"
+files = ["$build/bench/model/iqf_model_pkg.sv", "$build/bench/tb/iqf_tb_pkg.sv", "$build/bench/tb/iqf_tb.sv"]
+plusargs = ["+test=rtd_sync"]

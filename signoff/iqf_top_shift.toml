@@ -9,4 +9,4 @@ to_ns = "shift_end_ns"
 
 # each partition's own power in shift, from the shift configuration's run of the partition (power_mw)
 [power.macro_mw]
-iqf_link = 10.378
+iqf_link = 10.885

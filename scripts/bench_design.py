@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write the design description of the ECO's patched copy: the released one with its sources, bench and
-model taken from the copy."""
+"""Write a design description whose bench and model come from the patched copy of the bench, and
+whose RTL stays where it is."""
 import argparse
 import json
 import os
@@ -14,16 +14,23 @@ args = parser.parse_args()
 with open(args.design) as handle:
     design = json.load(handle)
 
+copied_any = False
+
 
 def copied(path):
+    global copied_any
+    if not path.startswith(("tb/", "model/")):
+        return path
     moved = os.path.join(args.copy, path)
     if not os.path.isfile(moved):
-        sys.exit(f"eco_design: {moved} is missing from the copy")
+        sys.exit(f"bench_design: {moved} is missing from the copy")
+    copied_any = True
     return moved
 
 
-design["files"] = [copied(path) for path in design["files"]]
 design["bench"]["files"] = [copied(path) for path in design["bench"]["files"]]
 design["model"] = copied(design["model"])
+if not copied_any:
+    sys.exit(f"bench_design: {args.design} names no bench file to take from the copy")
 json.dump(design, sys.stdout, indent=2)
 print()
