@@ -1,4 +1,5 @@
-# the testbench in poppy, every run of design.json's bench, with the kit's cell and SRAM models
+# the testbench in poppy: every run of the bench's design description and the RTD run, with the kit's
+# cell and SRAM models, on the bench's patched copy (mk/bench.mk)
 POPPY ?= poppy
 POPPY_VERSION := $(shell $(POPPY) --version 2>&1 | head -1)
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -6,20 +7,23 @@ SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERIL
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.split()[0].replace("+test=", "") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
-SIM_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+SIM_EXTRA_RUNS := rtd_sync
+SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.split()[0].replace("+test=", "") for p in json.load(open("design.json"))["bench"]["plusargs"]))') \
+  $(SIM_EXTRA_RUNS)
 
-$(BUILD)/sim/inputs.stamp: FORCE
-	$(call stamp,$(SIM_FILES) design.json $(SIM_MODELS),$(POPPY_VERSION))
+$(BUILD)/sim/inputs.stamp: $(BENCH)/design.json FORCE
+	$(call stamp,$(RTL_iqf_top) $(BENCH)/design.json $(BENCH_SOURCES) $(BENCH_PATCH) $(SIM_MODELS),$(POPPY_VERSION))
 
 $(BUILD)/sim/files.f: $(BUILD)/sim/inputs.stamp
-	printf '%s\n' $(SIM_FILES) > $@
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $(BENCH)/design.json > $@
 
-# each run with the plusargs that design.json gives it; random starts are Verilator's and stay out
+# a run's plusargs as the design description gives them, else the test's name alone; random starts
+# are Verilator's and stay out
+sim_plusargs = $$($(PYTHON) -c 'import json, sys; runs = [p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[2]]; print(" ".join(w for w in (runs[0] if runs else "+test=" + sys.argv[2]).split() if not w.startswith("+verilator")))' $(BENCH)/design.json $(1))
+
 $(BUILD)/sim/%.pass: $(BUILD)/sim/inputs.stamp $(BUILD)/sim/files.f
-	args="$$($(PYTHON) -c 'import json, sys; print(" ".join(w for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[1] for w in p.split() if not w.startswith("+verilator")))' $*)"; \
 	$(POPPY) sim -f $(BUILD)/sim/files.f $(addprefix -v ,$(SIM_MODELS)) +define+FUNCTIONAL -nospecify --top iqf_tb \
-	  --threads 2 --cache $(BUILD)/sim/cache $$args +period_ns=$(SIM_PERIOD) > $(BUILD)/sim/$*.log 2>&1 \
+	  --threads 2 --cache $(BUILD)/sim/cache $(call sim_plusargs,$*) +period_ns=$(SIM_PERIOD) > $(BUILD)/sim/$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/sim/$*.log; exit 1; }
 	tail -1 $(BUILD)/sim/$*.log | grep -qx 'BENCH PASS' || { tail -20 $(BUILD)/sim/$*.log; exit 1; }
 	echo "$(POPPY_VERSION) $*: BENCH PASS" > $@

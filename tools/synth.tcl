@@ -15,10 +15,10 @@ read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef -library $kit/sg13g2_sram/lef/$sram.lef
 
-# Plain flops that have a scan twin, and no latches, clock gates or delay cells but those that the RTL
-# places. sg13g2_dfrbp_2 is barred as in the kit's own flow.
+# Plain flops that have a scan twin, and no latches or delay cells but those that the RTL places.
+# sg13g2_dfrbp_2 is barred as in the kit's own flow.
 set_dont_use {
-  sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 
@@ -33,6 +33,10 @@ foreach module $blackboxes { lappend options -blackbox $module }
 read_rtl {*}$options {*}$files
 
 read_sdc -read_dir [file dirname $sdc] -read_dir /opt/signoff $sdc
+
+# Enables of four bits or more become clock gates, the kit's scan gate with its test enable tied low;
+# layout joins that pin to the scan enable.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
 synthesize -stages $out/stages
 
