@@ -227,3 +227,75 @@ Cases found after the reviews
      - ``test=inflight`` commits on three links with loops of 400, 3,000
        and 6,000 cycles while an old ``n = 0`` frame is in flight, and
        fails on the unpacker armed at the commit
+
+Review of the power recovery
+----------------------------
+
+Release 1.2's change for power was reviewed for faults before layout, against
+the specification and the change alone: the clock gates that synthesis adds for
+register enables, the load enables of the divider, rate and write stages and of
+the SRAM read-data register, and the isolation of the word FIFO's write buses. The review
+compared each changed unit with its release 1.1 version in a simulation of its
+own, cycle by cycle at the unit's ports. Those scratch simulations are not part
+of the project. The review also covered explicit gates on the register port's
+counters and read words, which were later taken out of the change (the top's
+placement grew longer with them, see the run record of release 1.2's power),
+so its findings on them no longer apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A clock gate that synthesis adds has its test enable tied low, so a
+       register behind it would not shift unless layout joins the pin to
+       ``scan_en``.
+     - serious
+     - The scan swap stage joins every ``sg13g2_slgcp_1`` test enable to
+       ``scan_en`` and stops if one is left off it.
+     - ``make scan-sim``: every chain of both levels shifted on the final
+       netlists, every flop's position checked
+   * - P2
+     - Port inputs now reach clock-gate enables, whose clock arrives ahead of
+       the registers' clock.
+     - timing
+     - none needed
+     - sign-off ``slack`` (clock-gating checks in every mode and corner) and
+       ``make flat-timing``
+   * - P3
+     - The gates that synthesis adds are not opened by the core reset, unlike
+       the RTL's own gates.
+     - minor
+     - The registers' cells take the reset at its level; the specification
+       states the rule for the RTL's gates only (Clocks, resets and modes).
+     - ``make reset-sim``: control outputs four-state after reset on the
+       final netlists
+   * - P4
+     - The RX store's SRAM write address and data stay unknown after power-up
+       until the first stored word, where they used to settle within five
+       cycles. The write enable is low throughout.
+     - minor
+     - none: the macro ignores its address and data while disabled
+     - ``make sim`` (four states, with the kit's SRAM model)
+   * - P5
+     - The SRAM read-data register now loads only in the cycle after a read,
+       which is right only while the macro holds its output between reads.
+     - minor
+     - none: the macro's output changes only at a read; synthesis gates the
+       register's clock and leaves its data pins on the macro's output
+     - every bench run, through the TX packer and the RX unpacker
+   * - P6
+     - Isolating the FIFO's write buses puts the push decode ahead of
+       70 x 28 data pins.
+     - timing
+     - none needed
+     - sign-off ``slack``
+
+The divider, rate and write stages load with the valid bit that travels with
+them, and every reader of a stage is qualified by that bit, so the review found
+no case in which a port sees the change.

@@ -380,8 +380,8 @@ From release 1.1 it also takes the link's ``stat_rx_sync_loss``: the pulse
 clears the valid bit from the next cycle, the first hyperframe in sync after it
 sets the bit again with a new delay, and the delay field keeps its last value
 while the bit is clear. A loss and a hyperframe event in one cycle leave the
-bit clear. Release 1.1 makes this change as a functional ECO on the released
-top's layout; the partition is that of release 1.0.
+bit clear. Release 1.1 made this change as a functional ECO on release 1.0's
+routed top. From release 1.2 it is part of the RTL.
 
 Store
 ~~~~~
@@ -480,10 +480,13 @@ port accepts a transfer while the logic behind it is in reset: ``tready`` and
 The register side sees the release of the core reset about 3 ``clk_reg``
 cycles late, so a request in that window is still answered with ``reg_err``.
 
-A clock gate in front of registers that have a reset is also enabled while the
-core reset is asserted, so that the reset acts at a clock edge even in a
-simulation that starts in reset, where an asynchronous reset sees no falling
-edge.
+A clock gate that the RTL places in front of registers that have a reset is
+also enabled while the core reset is asserted, so that the reset acts at a
+clock edge even in an RTL simulation that starts in reset, where an
+asynchronous reset sees no falling edge. The gates that synthesis adds for
+register enables are not opened by the reset. Their registers' cells take the
+reset at its level, which the four-state reset run on the final netlists
+checks.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -526,7 +529,7 @@ Test
 ----
 
 Every flip-flop is a scan flop and every clock gate has its test enable on
-``scan_en``. In shift the four partitions and the top form five groups on
+``scan_en``, those that synthesis adds included. In shift the four partitions and the top form five groups on
 staggered rising edges of ``clk_test``, in the order link 0, link 1, top,
 link 2, link 3. Each group's rising edge at its registers trails the previous
 group's by at least 3 ns at every corner, with derates on the part of the

@@ -92,19 +92,31 @@ module iqf_rx_store (
   logic [2:0]  slot_s4_q;
   logic [2:0]  slot_pin_q;
 
+  logic write_s2;
+
+  assign write_s2 = storing_q && frame_word >= 5'd2;
+
+  // a stage loads only a word that will be written, so that its clock can stop
   always_ff @(posedge clk) begin
     data_s2_q <= word_data;
-    data_s3_q <= data_s2_q;
-    data_s4_q <= data_s3_q;
-    {sram_wr_data1, sram_wr_data0} <= data_s4_q;
 
-    addr_s3_q <= slot_base(frame_slot_q) + 8'(frame_word) - 8'd2;
-    addr_s4_q <= addr_s3_q;
-    sram_wr_addr <= addr_s4_q;
+    if (write_s2) begin
+      data_s3_q <= data_s2_q;
+      addr_s3_q <= slot_base(frame_slot_q) + 8'(frame_word) - 8'd2;
+      slot_s3_q <= frame_slot_q;
+    end
 
-    slot_s3_q <= frame_slot_q;
-    slot_s4_q <= slot_s3_q;
-    slot_pin_q <= slot_s4_q;
+    if (write_s3_q) begin
+      data_s4_q <= data_s3_q;
+      addr_s4_q <= addr_s3_q;
+      slot_s4_q <= slot_s3_q;
+    end
+
+    if (write_s4_q) begin
+      {sram_wr_data1, sram_wr_data0} <= data_s4_q;
+      sram_wr_addr <= addr_s4_q;
+      slot_pin_q <= slot_s4_q;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,7 +128,7 @@ module iqf_rx_store (
       last_s4_q <= 1'b0;
       last_pin_q <= 1'b0;
     end else begin
-      write_s3_q <= storing_q && frame_word >= 5'd2;
+      write_s3_q <= write_s2;
       write_s4_q <= write_s3_q;
       sram_wr_en <= write_s4_q;
       last_s3_q <= storing_q && frame_word == 5'd31;

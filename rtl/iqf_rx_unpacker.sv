@@ -371,26 +371,42 @@ module iqf_rx_unpacker #(
     assign acc_q[c] = acc;
   end
 
+  // each divider stage loads only behind a valid carrier, so that its clock can stop
   always_ff @(posedge clk) begin
-    div_acc0_q <= walk_zero_q ? '0 : acc_q[walk_carrier_q];
-    div_num0_q <= num_q[walk_carrier_q];
-    div_den_q[0] <= den_q[walk_carrier_q];
-    div_enable_q[0] <= enable_q[walk_carrier_q];
-    div_carrier_q[0] <= walk_carrier_q;
-
-    for (int i = 1; i < 5; i++) begin
-      div_den_q[i] <= div_den_q[i-1];
-      div_enable_q[i] <= div_enable_q[i-1];
-      div_carrier_q[i] <= div_carrier_q[i-1];
+    if (walking_q) begin
+      div_acc0_q <= walk_zero_q ? '0 : acc_q[walk_carrier_q];
+      div_num0_q <= num_q[walk_carrier_q];
+      div_den_q[0] <= den_q[walk_carrier_q];
+      div_enable_q[0] <= enable_q[walk_carrier_q];
+      div_carrier_q[0] <= walk_carrier_q;
     end
 
-    div_t1_q <= 21'(div_acc0_q) + 21'(div_num0_q);
-    div_t2_q <= step3_t;
-    div_k2_q <= step3_q;
-    div_t3_q <= step2_t;
-    div_k3_q <= {div_k2_q, step2_q};
-    div_t4_q <= step1_t;
-    div_k4_q <= {div_k3_q, step1_q};
+    for (int i = 1; i < 5; i++) begin
+      if (div_valid_q[i-1]) begin
+        div_den_q[i] <= div_den_q[i-1];
+        div_enable_q[i] <= div_enable_q[i-1];
+        div_carrier_q[i] <= div_carrier_q[i-1];
+      end
+    end
+
+    if (div_valid_q[0]) begin
+      div_t1_q <= 21'(div_acc0_q) + 21'(div_num0_q);
+    end
+
+    if (div_valid_q[1]) begin
+      div_t2_q <= step3_t;
+      div_k2_q <= step3_q;
+    end
+
+    if (div_valid_q[2]) begin
+      div_t3_q <= step2_t;
+      div_k3_q <= {div_k2_q, step2_q};
+    end
+
+    if (div_valid_q[3]) begin
+      div_t4_q <= step1_t;
+      div_k4_q <= {div_k3_q, step1_q};
+    end
 
     if (div_valid_q[4]) begin
       bank_k_q[eval_bank_q][div_carrier_q[4]] <= div_enable_q[4] ? {div_k4_q, step0_q} : '0;

@@ -13,6 +13,7 @@ module iqf_sram_2p256x32 (
 
   logic        write;
   logic        read;
+  logic        read_q;
   logic [31:0] dout;
 
   // enables held off in shift
@@ -58,9 +59,14 @@ module iqf_sram_2p256x32 (
   );
   // verilator lint_on PINCONNECTEMPTY
 
-  // the macro's output delay leaves no room for logic before this register
+  // The macro's output delay leaves no room for logic before this register. The output holds
+  // between reads, so the register loads only in the cycle after one, and its clock can stop.
   always_ff @(posedge clk) begin
-    rd_data <= dout;
+    read_q <= read;
+
+    if (read_q) begin
+      rd_data <= dout;
+    end
   end
 
 endmodule

@@ -258,10 +258,14 @@ module iqf_tx_scheduler #(
         a_carrier <= lowest(above(armed ? cfg_mask : active_mask, a_carrier));
       end
       a1_valid   <= a_run;
-      a1_carrier <= a_carrier;
-      a1_num     <= a_num;
-      a1_den     <= a_den;
-      a1_acc     <= a_acc_in;
+
+      // a stage loads only a valid carrier, so that its clock can stop
+      if (a_run) begin
+        a1_carrier <= a_carrier;
+        a1_num     <= a_num;
+        a1_den     <= a_den;
+        a1_acc     <= a_acc_in;
+      end
     end
   end
 
@@ -284,20 +288,23 @@ module iqf_tx_scheduler #(
       sum    = 22'(a1_acc) + 22'(a1_num);
       minus8 = 22'(a1_acc) + 22'(a1_num) - {2'b0, a1_den, 3'b0};
       minus4 = 22'(a1_acc) + 22'(a1_num) - {3'b0, a1_den, 2'b0};
-      if (!minus8[21]) begin
-        a2_qhi <= 2'd2;
-        a2_rem <= minus8[18:0];
-      end else if (!minus4[21]) begin
-        a2_qhi <= 2'd1;
-        a2_rem <= minus4[18:0];
-      end else begin
-        a2_qhi <= 2'd0;
-        a2_rem <= sum[18:0];
+      a2_valid <= a1_valid;
+
+      if (a1_valid) begin
+        if (!minus8[21]) begin
+          a2_qhi <= 2'd2;
+          a2_rem <= minus8[18:0];
+        end else if (!minus4[21]) begin
+          a2_qhi <= 2'd1;
+          a2_rem <= minus4[18:0];
+        end else begin
+          a2_qhi <= 2'd0;
+          a2_rem <= sum[18:0];
+        end
+        a2_carrier <= a1_carrier;
+        a2_den     <= a1_den;
+        a2_den3    <= 19'(a1_den) + {1'b0, a1_den, 1'b0};
       end
-      a2_valid   <= a1_valid;
-      a2_carrier <= a1_carrier;
-      a2_den     <= a1_den;
-      a2_den3    <= 19'(a1_den) + {1'b0, a1_den, 1'b0};
     end
   end
 
@@ -334,10 +341,13 @@ module iqf_tx_scheduler #(
       a3_acc     <= '0;
       a3_samples <= '0;
     end else begin
-      a3_valid   <= a2_valid;
-      a3_carrier <= a2_carrier;
-      a3_acc     <= next_acc;
-      a3_samples <= next_samples;
+      a3_valid <= a2_valid;
+
+      if (a2_valid) begin
+        a3_carrier <= a2_carrier;
+        a3_acc     <= next_acc;
+        a3_samples <= next_samples;
+      end
     end
   end
 

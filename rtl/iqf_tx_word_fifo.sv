@@ -45,6 +45,27 @@ module iqf_tx_word_fifo #(
     end
   end
 
+  // Each group of four entries sees the write buses only in a cycle that loads one of them, so that
+  // the data pins of the other entries stay still while the packer's words change.
+  localparam int GROUP  = 4;
+  localparam int GROUPS = (DEPTH + GROUP - 1) / GROUP;
+
+  logic [GROUPS-1:0] group_load;
+  logic [WIDTH-1:0]  group_even [GROUPS];
+  logic [WIDTH-1:0]  group_odd [GROUPS];
+
+  always_comb begin
+    group_load = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      group_load[e / GROUP] = group_load[e / GROUP] | load[e];
+    end
+
+    for (int g = 0; g < GROUPS; g++) begin
+      group_even[g] = even_data & {WIDTH{group_load[g]}};
+      group_odd[g]  = odd_data & {WIDTH{group_load[g]}};
+    end
+  end
+
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     iqf_clock_gate u_gate (
       .clk     (clk),
@@ -56,7 +77,7 @@ module iqf_tx_word_fifo #(
     logic [WIDTH-1:0] data;
 
     always_ff @(posedge entry_clk[e]) begin
-      data <= e % 2 == 0 ? even_data : odd_data;
+      data <= e % 2 == 0 ? group_even[e / GROUP] : group_odd[e / GROUP];
     end
 
     assign stored[e] = data;

@@ -27,6 +27,30 @@ proc swap_scan_flops {enable_port} {
   return $count
 }
 
+# Synthesis gates the clocks of enabled registers with the kit's scan clock gate and ties its test
+# enable low. Each one takes the scan enable here, so that every register shifts.
+proc enable_gates_in_test {enable_port gate_master} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_master} continue
+    set pin [$inst findITerm SCE]
+    if {[$pin getNet] eq $enable_net} continue
+    $pin disconnect
+    $pin connect $enable_net
+    incr count
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_master} continue
+    if {[[$inst findITerm SCE] getNet] ne $enable_net} {
+      error "clock gate [$inst getName] has no scan enable"
+    }
+  }
+  puts "scan: $count clock gates take the scan enable"
+  return $count
+}
+
 proc is_scan_flop {inst} {
   expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}
 }
