@@ -57,10 +57,31 @@ if {[llength $srams] != 4} {
   error "floorplan: expected four SRAM banks, found [llength $srams]"
 }
 
-# pins on the band's west and east edges
-constrain_pins left $west_pin_groups $band_bottom $band_top
-constrain_pins right $east_pin_groups $band_bottom $band_top
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -exclude top:* -exclude bottom:*
+# Pins on the band's west and east edges, where release 1.1 placed them, so that the top's floorplan
+# and routing stay as they were. The table holds every signal port.
+source [file join [file dirname [info script]] pins.tcl]
+set block [ord::get_db_block]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {[llength $frozen_pins] != $signal_ports} {
+  error "floorplan: the pin table holds [llength $frozen_pins] pins for $signal_ports signal ports"
+}
+foreach pin $frozen_pins {
+  lassign $pin name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+
+foreach pin $frozen_pins {
+  lassign $pin name layer x y width height
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set centre [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+  if {[lindex $centre 0] != 2 * [to_dbu $x] || [lindex $centre 1] != 2 * [to_dbu $y]} {
+    error "floorplan: pin $name is not where the table puts it"
+  }
+}
 
 save_stage floorplan

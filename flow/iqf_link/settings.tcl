@@ -22,23 +22,6 @@ set routing_growth 1.104
 set sram_halo 10.0
 set sram_gap 20.0
 set min_band_height 200.0
-set pin_layers_horizontal {Metal3 Metal5}
-set pin_layers_vertical {Metal2 Metal4}
-
-# pin groups on the band's edges, listed north to south
-set west_pin_groups {
-  {bb_tx_tdata* bb_tx_tdest* bb_tx_tuser bb_tx_tvalid bb_tx_tready}
-  {cfg_tx_table*}
-  {mgmt_tx_word* tmr_*}
-  {clk rst_n test_mode scan_en scan_in* scan_out* cfg_commit}
-  {stat_* mgmt_rx_word*}
-  {cfg_rx_table*}
-  {bb_rx_tdata* bb_rx_tdest* bb_rx_tuser bb_rx_tvalid bb_rx_tready}
-}
-set east_pin_groups {
-  {link_tx_data* link_tx_k*}
-  {link_rx_data* link_rx_k*}
-}
 
 # power grid
 set rail_width 0.44
