@@ -69,7 +69,7 @@ The touched nets are each register's old D net (``_14514_``, ``_14515_``,
 The stages
 ----------
 
-Each stage is a laypnr session that reads the database of the one before and
+Each stage is a layout session that reads the database of the one before and
 saves its own (``tools/eco.mk``).
 
 - ``eco_edit`` opens a copy of the released top's ``final.odb``, removes the
@@ -119,7 +119,7 @@ gcells that the new wires cross. Clock nets were not among them.
      - +2.295
      - +2.381
 
-The release column comes from one scratch laypnr session on the release's
+The release column comes from one scratch layout session on the release's
 database and SPEF, with the same report as ``eco_finish``.
 
 Before and after

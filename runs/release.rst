@@ -21,6 +21,11 @@ DEFs and GDS files and of the partition's views), since every stage is
 repeatable at a pinned thread count. Alongside it, in the same clone and on the
 same layouts, ``signoff run --release`` ran on both levels.
 
+The RTL was frozen at 89cc0e1. The release is signed off by the uninterrupted
+``make signoff`` from a fresh clone of 8041f38 (below). The ``make signoff`` of
+release 1.1 still builds release 1.0 and signs it off, to the same hashes,
+before the ECO runs on its top (``runs/release_1_1.rst``).
+
 Verdicts
 --------
 
@@ -298,3 +303,20 @@ then ran on both levels side by side, from 09:56 to 10:21:
 Not run or not met: metal density and fill, the kit's extra DRC rules in the
 release runs (the whole runs ran them and passed), and the two mutants that no
 port shows.
+
+Closed in release 1.0
+---------------------
+
+- The top is laid out on the specification's fixed outline, and both
+  floorplans take their outlines as given (``runs/top_locked_outline.rst``).
+- Flat and hierarchical timing agree within 0.02 ns in every mode. Sign-off
+  times the cells with the kit's Liberty, and the partition's views read the
+  sign-off extraction of their own corner (``runs/flat_vs_hierarchy.rst``).
+- Seven of the nine mutant survivors of the freeze have a test
+  (``test=corners``), and the other two have a written argument that no port
+  can show them (``runs/mutants.rst``).
+- The scan shift simulation checks every flop's position from the chain-order
+  file, also with the 5% derates in the SDF, and with the clock network late
+  and the data early at the fast corner.
+- The kit's stricter antenna deck runs on the top's GDS.
+- One uninterrupted ``make signoff`` from a fresh clone passes everything.

@@ -1,21 +1,33 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 99fa3d1. A fresh clone of that commit at
-``/work/release12``, with the locked limits beside it, an empty build folder and
-an empty home folder, ran ``make signoff RECORD=--record CHECK_JOBS=5`` on this
-machine from 17:57 to 21:17 on 26 December, 200 minutes, and ended with status
-0. Every sign-off run, every project check and the hand-off passed. The run
-laid release 1.0 out from the RTL, ran the ECO of release 1.1 on its top, and
-had both GDS files of release 1.0 and the ECO'd top's at 18:03. Then came the
-whole sign-off runs of the partition (to 18:30), release 1.0's top (18:53) and
-the ECO'd top (19:17), one after the other, the shift configurations of both
-tops and the IR maps (19:26), every project check of both tops and the patched
-bench (to 21:16), and the hand-off (21:17). The stricter antenna deck, on both
-tops side by side, was the last check to end. From 20:56 two release runs
-(below) shared the machine. The run left the clone unchanged: the
-``runs/signoff.csv`` it renewed and the IR maps it drew equal the committed
-ones.
+Release 1.1 is commit 99fa3d1, and it is signed off. It changes one behaviour
+of the top. A link's RTD valid bit now clears when the link leaves hyperframe
+sync, and the first hyperframe in sync afterwards sets it again with a new
+delay (``doc/interface.rst``, Round-trip delay). The change is a functional ECO
+on the routed database of release 1.0's top. It adds eight cells in the strip,
+a gate ahead of each link's RTD valid register and a buffer beside each link's
+loss pulse, and moves no released cell. The partition is release 1.0's, and so
+are the RTL, bench, model and layout scripts. The change to the RTL and the
+bench is held in ``eco/rtl.patch`` and ``eco/bench.patch``, which make applies
+to a copy in the build folder. The ECO is made by the scripts
+``flow/iqf_top/eco_*.tcl`` and signed off by its own configuration,
+``signoff/iqf_top_eco.toml`` (``runs/eco_rtd_valid.rst``).
+
+A fresh clone of 99fa3d1 at ``/work/release12``, with the locked limits beside
+it, an empty build folder and an empty home folder, ran ``make signoff
+RECORD=--record CHECK_JOBS=5`` on this machine from 17:57 to 21:17 on 26
+December, 200 minutes, and ended with status 0. Every sign-off run, every
+project check and the hand-off passed. The run laid release 1.0 out from the
+RTL, ran the ECO of release 1.1 on its top, and had both GDS files of release
+1.0 and the ECO'd top's at 18:03. Then came the whole sign-off runs of the
+partition (to 18:30), release 1.0's top (18:53) and the ECO'd top (19:17), one
+after the other, the shift configurations of both tops and the IR maps (19:26),
+every project check of both tops and the patched bench (to 21:16), and the
+hand-off (21:17). The stricter antenna deck, on both tops side by side, was the
+last check to end. From 20:56 two release runs (below) shared the machine. The
+run left the clone unchanged: the ``runs/signoff.csv`` it renewed and the IR
+maps it drew equal the committed ones.
 
 An earlier run of the same kind at c97c38d passed every sign-off level and
 every project check, and stopped at the hand-off (last section). Between
@@ -94,12 +106,16 @@ Verdicts
      - 1,463 (mutants)
 
 The lock check passed at every level, since the clone had the locked limits
-beside it. Record is not applicable in a run that writes the record, and
-passes in the release runs, which compare with ``runs/signoff.csv``. The
-three release runs started after the make run's sign-off runs had ended, so
-they judged the same files; the first start of the top's release run ended
-at once with status 1 and wrote no log, and the second start is the one
-listed.
+beside it. The ECO'd top's checks include the frozen items of release 1.0
+(ports, pin shapes, pin order, outline, clock tree and placement), equivalence
+with the resynthesized patched RTL with ``scan_en`` at 0 (``equiv`` and
+``rtl``), and the ECO's own goals (eight cells added, none removed, resized or
+moved, and 39 nets rerouted, within the 16 to 48 allowed). Record is not
+applicable in a run that writes the record, and passes in the release runs,
+which compare with ``runs/signoff.csv``. The three release runs started after
+the make run's sign-off runs had ended, so they judged the same files; the
+first start of the top's release run ended at once with status 1 and wrote no
+log, and the second start is the one listed.
 
 The last lines of the six logs (``build/signoff/*.log``,
 ``build/eco/signoff/iqf_top.log`` and the three release runs' logs):
