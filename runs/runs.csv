@@ -79,3 +79,9 @@ iqf_top_eco,first_eco_no_buffer,2026-12-26,9e5835f,eco,+1.003,0.00,+0.055,0,0,61
 iqf_link,release_1_1,2026-12-26,99fa3d1,signoff,+0.645,0.00,+0.062,0,0,609898,release 1.1: fresh-clone make signoff with the locked limits beside it; 200 min; status 0; partition of release 1.0 rebuilt to its hashes; SIGNOFF PASS 29 checks with lock; --release PASS 30 checks in the same clone
 iqf_top,release_1_1,2026-12-26,99fa3d1,signoff,+1.003,0.00,+0.055,0,0,615348,same run; release 1.0's top rebuilt to its hashes (GDS 770c86bad26e860d); SIGNOFF PASS 30 checks with lock; --release PASS 31 checks in the same clone
 iqf_top_eco,release_1_1,2026-12-26,99fa3d1,eco,+1.003,0.00,+0.055,0,0,615421,same run; ECO GDS a7389843bb4c2978 as at c97c38d; SIGNOFF PASS 31 checks with lock frozen and goals; every project check passed; hand-off of the ECO'd top 25 files; --release PASS 32 checks in the same clone
+iqf_link,power_a_gates_stages,2026-12-26,3b61f86+,finish,,,,,n/a,,"synthesis clock gates for enables of 4 bits and more (195 gates, 1051 bits), divider and rate stage enables, SRAM read data after a read; power 33.81 mW (36.88 in 1.1); layout overwritten, timing not kept"
+iqf_link,power_b_rx_store,2026-12-26,3b61f86+,finish,+0.650,0.00,+0.079,0,n/a,,"A and RX store write-stage enables; power 33.93 mW; clock tree 1464 buffers against 1148 in 1.1, clock 5.02 mW"
+iqf_link,power_c_fifo_isolation,2026-12-26,3b61f86+,finish,+0.573,0.00,+0.071,0,n/a,,"B and word FIFO write buses isolated per four entries; power 32.02 mW; FIFO entries 2.83 to 0.81 mW; pins moved by the pin placer"
+iqf_top,power_c_register_port_gates,2026-12-26,3b61f86+,global_route,-0.197,-0.29,-0.057,,n/a,,"with attempt C's partition and explicit gates on the register port's counters and read words; placed HPWL 3.59 m against 3.30 m; 19480 gcell edges over capacity against 7908 in 1.1; stopped at global route; gates taken out"
+iqf_link,power_d_pins_held,2026-12-26,b23eb1e,finish,+0.701,0.00,+0.090,0,0,625320,"C with the pins of release 1.1 from flow/iqf_link/pins.tcl; power 31.91 mW; shift power 10.885 mW; same figures at 8 and 4 threads"
+iqf_top,power_d_pins_held,2026-12-26,b23eb1e,finish,+1.017,0.00,+0.073,0,0,,"register port as in 1.1; top's own cells 16.45 mW; placed HPWL 3.33 m; 9199 gcell edges over capacity; sign-off slack and electrical passed"
