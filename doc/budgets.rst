@@ -197,9 +197,10 @@ each group at its own time after the ``clk_test`` edge at the port, within
 an output strobed at ``T`` needs the output delay ``40 - T + M``. ``M`` moves
 by more than a stagger step between corners, so the shift constraints take
 each corner's own ``M`` from the layout and give that corner the tester's
-window less ``M``. The flat shift sessions of the release run at f35c69b
-(runs/release.rst) read ``M`` as 19.130 ns at the slow corner, 12.035 ns at
-the typical and 8.212 ns at the fast.
+window less ``M``. The stagger check of release 1.2's run at 8646a86
+(runs/release_1_2.rst) reads ``M`` as 19.464 ns at the slow corner, 12.238 ns
+at the typical and 8.341 ns at the fast (release 1.0: 19.130, 12.035 and
+8.212 ns).
 
 .. list-table:: Tester times of the top's scan ports in ``shift`` (``clk_test``, 40 ns)
    :header-rows: 1

@@ -10,34 +10,31 @@ supply enters through TopMetal2 taps on the north and south edges. The block
 runs ``clk_core`` at 122.88 MHz and ``clk_reg`` at 50 MHz, and ``clk_test`` at
 25 MHz in shift.
 
-Figures come from release 1.0, the ``make signoff`` run from a fresh clone of
-f35c69b and the release runs of both levels on the same layouts
-(``runs/release.rst``). Outline, pins and taps are measured in that layout's
-DEF, whose floorplan and grid are those of 3ad5dda.
+Figures come from release 1.2's run at 8646a86, the ``make signoff`` run from
+a fresh clone of that commit, unless a table names another run. Outline, pins
+and taps are measured in that run's DEF of the top. Its outline, rows,
+partition placements, power grid, supply pins and east-edge ports are those of
+release 1.0's and 1.1's top, compared shape by shape with release 1.0's DEF.
 
-Release 1.1 is a functional ECO on release 1.0's routed top, and ``make
-handoff`` delivers that top (``build/eco/iqf_top``) beside release 1.0's
-partition. Its sign-off holds the ports, pin shapes, pin order, outline, clock
-tree and every placed cell equal to release 1.0's, so the outline, pins, taps,
-clocks and port budgets below hold for it unchanged. Eight cells were added in
-the strip, and the RTD register's valid bit now clears on a loss of sync
-(``doc/interface.rst``, Round-trip delay). The ECO'd top's slack, drop and
-power equal release 1.0's at the precision given below, in the ``make
-signoff`` run of release 1.1 at 99fa3d1 (``runs/eco_rtd_valid.rst``,
-``runs/release_1_1.rst``).
+Release 1.2 is a new layout of both levels from the RTL, made to recover power,
+with the function of release 1.1. Outline, ports and the partition's pin
+positions are release 1.1's. The top's own pins on the west edge were placed
+again with the new netlist, so most of them have moved (Pins). The RTD
+register's valid bit clears on a loss of sync as in release 1.1
+(``doc/interface.rst``, Round-trip delay).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level under
 ``build/handoff/LEVEL/``, where ``LEVEL`` is ``iqf_top`` or ``iqf_link``. The
-top's files come from the release 1.1 ECO (``build/eco/iqf_top`` and its runs
-under ``build/eco/signoff``), and the manifest names that database as their
+top's files come from ``build/iqf_top`` and its sign-off run under
+``build/signoff``, and the manifest names that database and run as their
 source. It copies a layout only together with the sign-off run that passed
-it. The DEF and
-GDS must carry the hashes that the run recorded, and each mode's constraints
-must be the ones the run read. The chip needs the views of ``iqf_top``. Those
-of ``iqf_link`` serve flat analysis of the block, because the top's netlist
+it. The DEF and GDS must carry the hashes that the run recorded, and each
+mode's constraints must be the ones the run read. In release 1.2's run it wrote
+25 files for each level. The chip needs the views of ``iqf_top``. Those of
+``iqf_link`` serve flat analysis of the block, because the top's netlist
 instantiates the partition and its SPEF stops at the partition's pins.
 
 .. list-table::
@@ -95,14 +92,17 @@ false paths from ``scan_en`` and ``test_mode``), so they can be pessimistic on
 those paths. Shift is timed with the netlists, the parasitics and the ``shift``
 constraints.
 
-Each timing view reads the sign-off extraction of its own corner. The top's
-slow view was compared with flat timing of both levels on the same port paths
-(``make port-arcs`` in the release clone), with no driving cell, ideal input
-slews, 10 fF loads, the 5% derates and no clock uncertainty on both sides.
-The two agree within 8 ps.
+Each timing view reads the sign-off extraction of its own corner. In release
+1.0 the top's slow view was compared with flat timing of both levels on the
+same port paths (``make port-arcs`` in the release clone at b9dde36), with no
+driving cell, ideal input slews, 10 fF loads, the 5% derates and no clock
+uncertainty on both sides. The two agreed within 8 ps. ``make signoff`` does
+not include this comparison, and it was not run on release 1.2's layout, so
+the table gives release 1.0's paths and is not a measurement of the views
+handed off now.
 
-.. list-table:: Top's slow view against flat timing (ns; difference is flat
-   minus view)
+.. list-table:: Release 1.0's slow view of the top against flat timing (ns;
+   difference is flat minus view)
    :header-rows: 1
 
    * - Port
@@ -162,8 +162,8 @@ The two agree within 8 ps.
      - 2.879
      - 0.000
 
-A view written from the router's own extraction, as before the release, read
-up to 0.11 ns less clock-to-output than flat timing on these paths.
+Before release 1.0, a view written from the router's own extraction read up
+to 0.11 ns less clock-to-output than flat timing on these paths.
 
 Each chain in ``LEVEL_chain_order.txt`` starts with a line
 ``chain N scan_in[I] scan_out[O] group G stagger S clock C length L``, followed
@@ -215,8 +215,8 @@ and south margins of 41.58 um hold the supply bars.
 Pins
 ----
 
-Each signal pin is a rectangle of 0.72 um (depth) by 0.20 um on Metal3 (717
-pins) or Metal5 (554 pins), the kit's horizontal layers, at the west or east
+Each signal pin is a rectangle of 0.72 um (depth) by 0.20 um on Metal3 (695
+pins) or Metal5 (576 pins), the kit's horizontal layers, at the west or east
 edge. The table lists the groups from north to south with the span that their
 pins cover.
 
@@ -230,7 +230,7 @@ pins cover.
    * - west
      - ``bb_tx0_*``
      - 71
-     - 4,577.48 to 4,651.60
+     - 4,574.12 to 4,650.76
    * - east
      - ``link0_*``
      - 144
@@ -242,11 +242,11 @@ pins cover.
    * - west
      - ``bb_rx0_*``
      - 71
-     - 3,691.28 to 3,821.68
+     - 3,746.72 to 3,825.88
    * - west
      - ``bb_tx1_*``
      - 71
-     - 3,418.28 to 3,488.20
+     - 3,418.28 to 3,489.04
    * - east
      - ``link1_*``
      - 144
@@ -258,21 +258,21 @@ pins cover.
    * - west
      - ``bb_rx1_*``
      - 71
-     - 2,711.84 to 2,922.04
+     - 2,610.20 to 2,739.76
    * - west
      - ``reg_*``, ``clk_core``, ``clk_reg``, ``clk_test``, ``rst_core_n``,
        ``rst_reg_n``, ``test_mode``, ``scan_en``, ``scan_in[19:16]``,
        ``scan_out[19:16]``
      - 95
      - 2,381.72 to 2,464.24
+   * - west
+     - ``bb_tx2_*``
+     - 71
+     - 2,012.12 to 2,147.56
    * - east
      - ``link2_*``
      - 144
      - 1,388.00 to 2,123.20
-   * - west
-     - ``bb_tx2_*``
-     - 71
-     - 1,939.88 to 2,111.44
    * - west
      - ``scan_in[11:8]``, ``scan_out[11:8]``
      - 8
@@ -280,11 +280,11 @@ pins cover.
    * - west
      - ``bb_rx2_*``
      - 71
-     - 1,374.56 to 1,458.76
+     - 1,369.52 to 1,449.52
    * - west
      - ``bb_tx3_*``
      - 71
-     - 1,019.24 to 1,101.76
+     - 1,021.76 to 1,104.28
    * - east
      - ``link3_*``
      - 144
@@ -296,12 +296,20 @@ pins cover.
    * - west
      - ``bb_rx3_*``
      - 71
-     - 196.88 to 279.40
+     - 193.52 to 280.24
+
+The east-edge pins and the pins of ``scan_in[15:0]`` and ``scan_out[15:0]``
+are where release 1.1 has them. Of the other west-edge pins, 565 of the 568
+baseband pins and all 95 of the register, clock, reset and test group are at
+a new place or layer. The groups keep their order along the west edge, and a
+baseband group's span has moved by up to 182 um (``bb_rx1_*``). The chip must
+take the positions from release 1.2's abstract.
 
 Each link port on the east edge stands level with the partition pin that it
 serves, so a link's ports lie within its partition's span. The clock pins are
-at 2,381.72 um (``clk_core`` on Metal3, ``clk_reg`` on Metal5) and
-2,382.56 um (``clk_test``), 41 um below the middle of the die.
+at 2,399.36 um (``clk_core``, Metal3), 2,436.32 um (``clk_reg``, Metal3) and
+2,464.04 um (``clk_test``, Metal5), from 24 um below to 41 um above the middle
+of the die.
 
 The Metal1 rails of the strip reach the west edge and those of the port column
 the east edge, so the abstract lists each rail end as a supply pin shape on
@@ -383,8 +391,8 @@ the top. The chip therefore balances its tree so that its flops that talk to
 the block's ports see the edge at that mean. ``clk_reg`` is asynchronous to
 ``clk_core`` and needs no balance against it.
 
-.. list-table:: Insertion delay in ``func`` (``make clock-tree-check`` in the
-   release run at f35c69b)
+.. list-table:: Insertion delay in ``func`` (``make clock-tree-check`` in
+   release 1.2's run at 8646a86, means from that run's sign-off timing)
    :header-rows: 1
 
    * - Clock
@@ -394,37 +402,37 @@ the block's ports see the edge at that mean. ``clk_reg`` is asynchronous to
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 2.488
-     - 2.249 to 2.875
-     - 0.627
+     - 2.641
+     - 2.507 to 3.072
+     - 0.565
    * - ``clk_core``
      - typical
-     - 1.548
-     - 1.404 to 1.779
-     - 0.375
+     - 1.653
+     - 1.567 to 1.915
+     - 0.347
    * - ``clk_core``
      - fast
-     - 1.018
-     - 0.914 to 1.163
-     - 0.249
+     - 1.087
+     - 1.026 to 1.251
+     - 0.224
    * - ``clk_reg``
      - slow
-     - 1.823
-     - 1.924 to 1.932
-     - 0.008
+     - 2.352
+     - 2.483 to 2.493
+     - 0.011
    * - ``clk_reg``
      - typical
-     - 1.143
-     - 1.207 to 1.213
-     - 0.005
+     - 1.479
+     - 1.562 to 1.569
+     - 0.008
    * - ``clk_reg``
      - fast
-     - 0.772
-     - 0.816 to 0.820
-     - 0.004
+     - 1.005
+     - 1.061 to 1.067
+     - 0.006
 
 The mean is taken without derate, as the constraints take it. The latest
-arrivals carry the 5% late derate and cover the 29,593 ``clk_core`` registers
+arrivals carry the 5% late derate and cover the 29,609 ``clk_core`` registers
 of the top and the four partitions and the 86 ``clk_reg`` registers of the
 register port.
 
@@ -432,7 +440,7 @@ In ``shift`` the five groups take ``clk_test`` through a shared delay line, one
 step apart.
 
 .. list-table:: Arrival of ``clk_test`` at the registers in ``shift``, least to
-   most (``make stagger-check`` in the release run)
+   most (``make stagger-check`` in release 1.2's run)
    :header-rows: 1
 
    * - Group
@@ -442,33 +450,33 @@ step apart.
      - Fast (ns)
    * - link 0
      - 0
-     - 1.935 to 2.379
-     - 1.201 to 1.499
-     - 0.783 to 0.999
+     - 1.899 to 2.367
+     - 1.178 to 1.475
+     - 0.775 to 0.991
    * - link 1
      - 1
-     - 9.928 to 11.235
-     - 6.226 to 7.070
-     - 4.222 to 4.814
+     - 9.796 to 11.108
+     - 6.152 to 6.986
+     - 4.179 to 4.766
    * - top
      - 2
-     - 17.989 to 20.371
-     - 11.319 to 12.808
-     - 7.723 to 8.732
+     - 18.327 to 20.741
+     - 11.517 to 13.048
+     - 7.846 to 8.923
    * - link 2
      - 3
-     - 26.231 to 29.305
-     - 16.484 to 18.448
-     - 11.239 to 12.604
+     - 26.517 to 29.648
+     - 16.651 to 18.633
+     - 11.338 to 12.715
    * - link 3
      - 4
-     - 34.636 to 38.617
-     - 21.773 to 24.311
-     - 14.854 to 16.615
+     - 34.816 to 38.840
+     - 21.876 to 24.424
+     - 14.910 to 16.678
 
-The mean over the top group's registers is 19.130 ns (slow), 12.035 ns
-(typical) and 8.212 ns (fast). The smallest step between neighbouring groups is
-7.551 ns, 4.729 ns and 3.224 ns at these corners, against a floor of 3 ns.
+The mean over the top group's registers is 19.464 ns (slow), 12.238 ns
+(typical) and 8.341 ns (fast). The smallest step between neighbouring groups is
+7.436 ns, 4.681 ns and 3.190 ns at these corners, against a floor of 3 ns.
 
 Resets
 ------
@@ -503,8 +511,8 @@ and word 0 of the first basic frame is at ``link<l>_tx_data`` after edge 9,
 then every 32 cycles. The register side sees the core's release about 3
 ``clk_reg`` cycles late, and a request in that window is answered with
 ``reg_err``. No port accepts a transfer while the logic behind it is in reset.
-``make reset-sim`` found no control output unknown in 844 samples after
-release, on the RTL and on the final netlists.
+In release 1.2's run ``make reset-sim`` found no control output unknown in
+844 samples after release, on the RTL and on the final netlists.
 
 Inside the block, an assertion reaches the synchronizers, and in the test modes
 every flop, within 8.0 ns of the pin. There is no removal check. In
@@ -574,13 +582,13 @@ ports, or the times must be corrected by the difference.
    * - link 0
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - 0
-     - 1,508, 1,508, 1,508, 1,507
+     - 1,509, 1,509, 1,509, 1,508
      - 30 ns
      - 30 ns
    * - link 1
      - ``scan_in[7:4]``, ``scan_out[7:4]``
      - 1
-     - 1,508, 1,508, 1,508, 1,507
+     - 1,509, 1,509, 1,509, 1,508
      - 30 ns
      - 30 ns
    * - top
@@ -592,13 +600,13 @@ ports, or the times must be corrected by the difference.
    * - link 2
      - ``scan_in[11:8]``, ``scan_out[11:8]``
      - 3
-     - 1,508, 1,508, 1,508, 1,507
+     - 1,509, 1,509, 1,509, 1,508
      - 6 ns
      - 4 ns, in the next period
    * - link 3
      - ``scan_in[15:12]``, ``scan_out[15:12]``
      - 4
-     - 1,508, 1,508, 1,508, 1,507
+     - 1,509, 1,509, 1,509, 1,508
      - 6 ns
      - 8 ns, in the next period
 
@@ -608,15 +616,14 @@ that it is counted from. The delay line grows by 2.1 to 2.4 times from the fast
 to the slow corner, so no single drive time serves all groups. The functional
 clock of the top's last chain (``scan_in[19]``) is ``clk_reg``, and of every
 other chain ``clk_core``. The chain lengths are those of the chain-order files
-(``LEVEL_chain_order.txt`` in the hand-off). The longest chain takes 1,813
-shifts, 72.52 us at 25 MHz. In the release run ``make scan-sim`` shifted 15
-loads through all 20 chains of the top's final netlist, at slow and fast
-delays with and without the 5% derates, and read every one of the 29,647
-flops after each load at the position that the chain-order file gives it,
-with no mismatch at the 550,533 strobes and no wrong flop. The run at
-8041f38 added a fifth case at the fast corner, with the clock network's
-delays 5% late and all others 5% early, with the same result
-(``runs/release.rst``).
+(``LEVEL_chain_order.txt`` in the hand-off of release 1.2's run). The longest
+chain takes 1,813 shifts, 72.52 us at 25 MHz. In release 1.2's run ``make
+scan-sim`` shifted 15 loads through all 20 chains of the top's final netlist
+in five cases: slow and fast delays with and without the 5% derates, and the
+fast corner with the clock network's delays 5% late and all others 5% early.
+In each case it read every one of the 29,663 flops after each load at the
+position that the chain-order file gives it, with no mismatch at the 550,517
+strobes and no wrong flop.
 
 Port budgets
 ------------
@@ -678,37 +685,50 @@ derate of 5% on cells and nets.
 outside shift and are timed only so that no path is left unconstrained.
 
 In ``shift`` the budgets count from the mean arrival of ``clk_test`` at the
-top group's registers. The scan ports' windows are the tester's times less the
-slow corner's mean, 0.3 ns inside the tester's window of 2 ns. The functional
-ports are held steady and take the top group's windows.
+top group's registers. The scan ports' budgets are the tester's times less a
+slow-corner mean of 19.2 ns, 0.3 ns inside the tester's window of 2 ns. The
+``shift`` constraints time each corner with the tester's times less that
+corner's own mean, widened where needed to hold the budget. In release 1.2's
+run the slow corner's mean is 19.464 ns, so each scan budget lies 0.04 ns
+inside the window timed at that corner at one end and 0.56 ns at the other.
+The functional ports are held steady and take the top group's windows.
 
-.. list-table:: ``shift`` (``clk_test``, 40 ns)
+.. list-table:: ``shift`` (``clk_test``, 40 ns; last column from the
+   ``slow_1p08V_125C`` constraints of release 1.2's run)
    :header-rows: 1
 
    * - Ports
      - Input (ns)
      - Output (ns)
+     - Timed at slow (ns)
    * - ``scan_in[7:0]``, ``scan_in[19:16]``
      - 10.1 to 11.5
      -
+     - 9.54 to 11.54
    * - ``scan_in[15:8]``
      - 26.1 to 27.5
      -
+     - 25.54 to 27.54
    * - ``scan_out[7:0]``
      -
      - 28.5 to 29.9
+     - 28.46 to 30.46
    * - ``scan_out[19:16]``
      -
      - 23.5 to 24.9
+     - 23.46 to 25.46
    * - ``scan_out[11:8]``
      -
      - 14.5 to 15.9
+     - 14.46 to 16.46
    * - ``scan_out[15:12]``
      -
      - 10.5 to 11.9
+     - 10.46 to 12.46
    * - ``bb_*``, ``link*``, ``reg_*``
      - 8.5 to 22.0
      - 13.0 to 26.5
+     - as budgeted
 
 Power and static drop
 ---------------------
@@ -719,7 +739,8 @@ chains shifting at 25 MHz). The activity comes from simulation without cell
 delays, so glitch power is left out. The top counts each partition at the power
 of the partition run. ``capture`` has no figure.
 
-.. list-table:: Power
+.. list-table:: Power (``power`` check of the sign-off, release 1.2's run at
+   8646a86)
    :header-rows: 1
 
    * - Level
@@ -727,17 +748,17 @@ of the partition run. ``capture`` has no figure.
      - ``shift`` (mW)
      - Run
    * - ``iqf_link``, one copy
-     - 36.9
-     - 10.4
-     - release run at f35c69b, ``make signoff-shift``
+     - 31.91
+     - 10.885
+     - ``make signoff``, ``make signoff-shift``
    * - ``iqf_top`` with the four partitions
-     - 163.7
-     - 53.0
-     - release run at f35c69b, ``make signoff-shift`` with the partition's
-       shift power corrected to 10.378 mW
+     - 144.09
+     - 55.40
+     - ``make signoff``, ``make signoff-shift``, each partition at its own
+       run's figure
 
-At 1.2 V the block draws 136 mA in ``func`` and 44 mA in ``shift``, 171 mA and
-55 mA at 1.25 times the load.
+At 1.2 V the block draws 120 mA in ``func`` and 46 mA in ``shift``, 150 mA and
+58 mA at 1.25 times the load.
 
 The static drop of a rail may reach 2% at 1.25 times the larger load, which is
 ``func``. The top and the partition each have 0.8% at the measured load, which
@@ -747,7 +768,7 @@ scales with the load, and the figures at 1.25 times the load are those
 measured, multiplied by 1.25.
 
 .. list-table:: Static drop, percent of 1.2 V (sign-off ``ir`` and
-   ``make signoff-shift`` in the release run)
+   ``make signoff-shift`` in release 1.2's run)
    :header-rows: 1
 
    * - Level
@@ -758,34 +779,34 @@ measured, multiplied by 1.25.
      - Allowance at 1.25 times
    * - ``iqf_top``
      - ``func``
-     - 0.49
-     - 0.70
-     - 0.87
+     - 0.48
+     - 0.72
+     - 0.91
      - 1.0
    * - ``iqf_link``
      - ``func``
-     - 0.09
+     - 0.10
      - 0.04
-     - 0.11
+     - 0.13
      - 1.0
    * - ``iqf_top``
      - ``shift``
-     - 0.28
-     - 0.42
-     - 0.52
+     - 0.29
+     - 0.44
+     - 0.55
      - 1.0
    * - ``iqf_link``
      - ``shift``
-     - 0.03
-     - 0.01
-     - 0.04
+     - 0.02
+     - 0.02
+     - 0.02
      - 1.0
 
 From a tap to a cell in a partition the drop is at most the sum of both
-levels, 0.58% on ``VDD`` and 0.74% on ``VSS`` in ``func``, or 0.73% and 0.92%
-(11.1 mV) of the 2% at 1.25 times the load. The worst points of the top lie at
-the clock entry on the west edge, about 2,200 um from the south edge. The maps
-are in the hand-off.
+levels, 0.58% on ``VDD`` and 0.77% on ``VSS`` in ``func``, or 0.72% and 0.96%
+(11.5 mV) of the 2% at 1.25 times the load. The worst points of the top in
+``func`` lie in the strip about 2,320 um from the south edge, just south of the
+register and clock pins on the west edge. The maps are in the hand-off.
 
 Not checked at block level
 --------------------------
@@ -811,7 +832,8 @@ Not checked at block level
      - the chip's DRC on the merged GDS covers the block whole
    * - stagger with the derate of the shared delay line
      - steps are measured with that derate taken out, as for a common clock
-       path. With it left in, the fast corner's steps are 2.25 to 3.22 ns
+       path. With it left in, the fast corner's steps are 2.20 to 3.19 ns
+       in release 1.2's run
      - time shift with the shared line as a common path
    * - the mixed derate case in the shift simulation
      - the chains are simulated with every delay late at slow, every delay
@@ -832,8 +854,9 @@ Not checked at block level
        to 0.02 ns optimistic against flat timing (``make flat-hierarchy``
        compares ``func`` at slow, typical and fast, and ``capture`` and
        ``shift`` at slow and fast). The resets' latency-free assertion bound
-       into the partitions in ``capture`` and ``shift`` is read about 1.24 ns
-       optimistic through the views and is bounded by flat timing instead
+       into the partitions in ``capture`` and ``shift`` is read 0.97 to
+       1.21 ns optimistic through the views at the slow corner in release
+       1.2's run, and is bounded by flat timing instead
      - keep 0.02 ns of margin on paths that the chip times through the
        block's own views, and time a latency-free bound into the block with
        flat timing or without the block's clock insertion

@@ -211,3 +211,53 @@ with the hyperframe event ahead of the loss (``tests/cases/rtd_faults.py``)
 passes all thirteen runs in the simulator, because the ports cannot bring both
 to the RTD unit in one cycle. ``make eco-formal``
 answers it: the proof fails on that copy.
+
+Release 1.2
+-----------
+
+Release 1.2's RTL changes the draw. In its whole runs (``runs/release_1_2.rst``)
+the locked bench, with ``test=rtd_sync`` as the top's second bench, caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``iqf_link``, as ``dut.u_link0``
+     - 29 of 30, 96.7%
+     - 20 of 20, 100%
+     - 29: carrier 1's rate gate, as in the table above, now at
+       ``iqf_tx_scheduler.sv:362``
+   * - ``iqf_top``
+     - 29 of 30, 96.7%
+     - 19 of 20, 95%
+     - 105: ``cmd_valid`` never reset, as above; 18: the register side's
+       reset select
+
+Survivor 18 holds the select pin of the register side's reset mux at 0
+(``u_reg_reset_mux``, one of the two kit mux cells that release 1.2 puts at the
+reset selects). In the test modes the register side's reset then comes through
+its synchronizer instead of straight from ``rst_reg_n``. A run that resets the
+register side in capture mode and reads ``reg_err`` or a register within two
+``clk_reg`` cycles of the release would show it. The bench is locked for
+release 1.2 and has no such run, so the mutant stays open.
+
+Power-only logic
+~~~~~~~~~~~~~~~~
+
+One drawn mutant falls on logic that only saves power, and the check set it
+aside by its own rule, without proof: top 7, the word FIFO's group load held at
+1 (``iqf_tx_word_fifo.sv:60``). Every group then sees the write buses in every
+cycle, as all entries did in release 1.1. An entry still loads only when its
+own clock gate opens, on its own load, so no stored word and no port changes.
+The partition's set-aside mutant 6 (``iqf_sram_2p256x32.sv:20``, the RX bank's
+write enable no longer held off by ``scan_en``) is release 1.0's logic and
+changes only the macro's pins in shift.
+
+The load enables of the divider, rate and RX write stages and of the SRAM read
+registers were not drawn. Held on, each stage would load in every cycle as in
+release 1.1, and every reader of a stage is qualified by the stage's valid bit,
+so no port would change. The clock gates that synthesis adds are not in the RTL
+and so not in the draw.

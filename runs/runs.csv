@@ -85,3 +85,5 @@ iqf_link,power_c_fifo_isolation,2026-12-26,3b61f86+,finish,+0.573,0.00,+0.071,0,
 iqf_top,power_c_register_port_gates,2026-12-26,3b61f86+,global_route,-0.197,-0.29,-0.057,,n/a,,"with attempt C's partition and explicit gates on the register port's counters and read words; placed HPWL 3.59 m against 3.30 m; 19480 gcell edges over capacity against 7908 in 1.1; stopped at global route; gates taken out"
 iqf_link,power_d_pins_held,2026-12-26,b23eb1e,finish,+0.701,0.00,+0.090,0,0,625320,"C with the pins of release 1.1 from flow/iqf_link/pins.tcl; power 31.91 mW; shift power 10.885 mW; same figures at 8 and 4 threads"
 iqf_top,power_d_pins_held,2026-12-26,b23eb1e,finish,+1.017,0.00,+0.073,0,0,,"register port as in 1.1; top's own cells 16.45 mW; placed HPWL 3.33 m; 9199 gcell edges over capacity; sign-off slack and electrical passed"
+iqf_link,release_1_2,2026-12-27,8646a86,signoff,+0.491,0.00,+0.073,0,0,625320,"release 1.2: fresh-clone make signoff with the locked limits beside it; 167 min; status 0; SIGNOFF PASS 29 checks with lock and goals; power 31.909 mW (36.88 in 1.1); shift 10.885 mW"
+iqf_top,release_1_2,2026-12-27,8646a86,signoff,+0.401,0.00,+0.074,0,0,614452,"same run; SIGNOFF PASS 30 checks with lock levels and goals; power with partitions 144.09 mW (163.7 in 1.1); shift 55.40 mW; every project check passed; hand-off 25 files a level"
