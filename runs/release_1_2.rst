@@ -22,8 +22,14 @@ The clone's only changes after the run are the renewed ``runs/signoff.csv``,
 the IR maps and the pictures drawn afterwards by ``make pictures-routed``,
 which are committed beside this record.
 
+In the same clone afterwards, ``signoff run --release`` passed on the partition
+(``SIGNOFF PASS iqf_link: 30 passed``, the record included, by 03:07) and on
+the top (``SIGNOFF PASS iqf_top: 31 passed``, by 03:13), the two running side by
+side.
+
 CI (``bash .ci/run``) passed on a fresh clone of 8646a86 with an empty home
-folder in 11 minutes.
+folder in 11 minutes, and again on a fresh clone of 94699b6, which adds only
+records and documents, in 11 minutes.
 
 Layouts
 -------
