@@ -82,28 +82,6 @@ proc scan_twin {master} {
   return ""
 }
 
-# groups of ports listed top to bottom on one edge, each with room for its pins and a share of the rest
-proc constrain_pins {edge groups bottom top} {
-  global pin_layers_horizontal
-  set pitch [expr {2 * 0.42 / [llength $pin_layers_horizontal]}]
-  set needs {}
-  foreach group $groups {
-    set count [llength [get_ports -quiet $group]]
-    lappend needs [expr {$count ? ($count + 2) * $pitch : 0}]
-  }
-  set spare [expr {$top - $bottom - [tcl::mathop::+ {*}$needs]}]
-  if {$spare < 0} {
-    error "floorplan: $edge edge from $bottom to $top is [format %.0f [expr {-$spare}]] um short for its pins"
-  }
-  set y $top
-  foreach group $groups need $needs {
-    if {$need == 0} continue
-    set low [expr {$y - $need - $spare * $need / [tcl::mathop::+ {*}$needs]}]
-    set_io_pin_constraint -pin_names [get_ports $group] -region $edge:[format %.2f $low]-[format %.2f $y]
-    set y $low
-  }
-}
-
 proc to_dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }

@@ -57,7 +57,6 @@ foreach row [$block getRows] {
 create_blockage -region [list $strip_width $core_bottom $column_x $core_top]
 
 # link 0 at the north, each partition one channel above the next
-set spans {}
 foreach cell $links {
   set name [get_full_name $cell]
   if {![regexp {link([0-3])} $name -> link]} {
@@ -68,35 +67,28 @@ foreach cell $links {
   $inst setOrient R0
   $inst setLocation [to_dbu $link_x] [to_dbu $y]
   $inst setPlacementStatus FIRM
-  dict set spans $link [list $y [expr {$y + $link_height}]]
 }
 
-# register port, clocks and the top's chains at the middle of the west edge
-set middle [expr {$die_height / 2}]
-set middle_half [expr {([llength [get_ports $middle_pins]] + 8) * 0.42 / 2 + 20}]
-set middle_bottom [expr {$middle - $middle_half}]
-set middle_top [expr {$middle + $middle_half}]
-constrain_pins left [list $middle_pins] $middle_bottom $middle_top
-
-# each link's ports beside its own partition
-proc link_groups {groups link} {
-  set map [list %l $link %0 [expr {4 * $link}] %1 [expr {4 * $link + 1}] %2 [expr {4 * $link + 2}] %3 [expr {4 * $link + 3}]]
-  lmap group $groups { string map $map $group }
-}
-dict for {link span} $spans {
-  lassign $span bottom top
-  if {$top > $middle_bottom && $bottom < $middle_top} {
-    if {$top - $middle_top > $middle_bottom - $bottom} {
-      set bottom $middle_top
-    } else {
-      set top $middle_bottom
-    }
+# Pins where release 1.2 placed them, so that the chip's wiring to the block stays as it was. The table
+# holds every signal port: the baseband ports beside their links and the register port, clocks and the
+# top's chains at the middle of the west edge, the link ports on the east edge across from the partitions'
+# own pins.
+source [file join [file dirname [info script]] pins.tcl]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
   }
-  constrain_pins left [link_groups $link_west_pins $link] $bottom $top
+}
+if {[llength $frozen_pins] != $signal_ports} {
+  error "floorplan: the pin table holds [llength $frozen_pins] pins for $signal_ports signal ports"
+}
+foreach pin $frozen_pins {
+  lassign $pin name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
 
-# each link port on the east edge straight across the column from the partition's own pin, so that its
-# shift gate and port buffer sit on one short wire
+# the east pins must still face the partitions' own pins, and every pin stand where the table puts it
 foreach cell $links {
   set inst [$block findInst [get_full_name $cell]]
   regexp {link([0-3])} [$inst getName] -> link
@@ -105,13 +97,19 @@ foreach cell $links {
     set name [$mterm getName]
     if {![string match link_* $name]} continue
     set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-    set pin_y [expr {($y + ([$shape yMin] + [$shape yMax]) / 2) / 1e3}]
-    place_pin -pin_name link${link}_[string range $name 5 end] -layer [[$shape getTechLayer] getName] \
-      -location [list $die_width $pin_y] -force_to_die_boundary
+    set box [[lindex [[$block findBTerm link${link}_[string range $name 5 end]] getBPins] 0] getBBox]
+    if {[$box yMin] + [$box yMax] != 2 * $y + [$shape yMin] + [$shape yMax]} {
+      error "floorplan: pin link${link}_[string range $name 5 end] is not across from its partition's pin"
+    }
   }
 }
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -exclude top:* -exclude bottom:*
+foreach pin $frozen_pins {
+  lassign $pin name layer x y width height
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set centre [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+  if {[lindex $centre 0] != 2 * [to_dbu $x] || [lindex $centre 1] != 2 * [to_dbu $y]} {
+    error "floorplan: pin $name is not where the table puts it"
+  }
+}
 
 save_stage floorplan

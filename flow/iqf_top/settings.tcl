@@ -27,20 +27,6 @@ set channel 20.0
 set port_column 19.2
 set edge_margin 40.0
 set min_strip_width 100.0
-set pin_layers_horizontal {Metal3 Metal5}
-set pin_layers_vertical {Metal2 Metal4}
-
-# west edge beside each partition, listed north to south; %l is the link, %0 to %3 its four chains
-set link_west_pins {
-  {bb_tx%l_*}
-  {scan_in[%0] scan_in[%1] scan_in[%2] scan_in[%3] scan_out[%0] scan_out[%1] scan_out[%2] scan_out[%3]}
-  {bb_rx%l_*}
-}
-# west edge at the middle of the strip
-set middle_pins {
-  reg_* clk_core clk_reg clk_test rst_core_n rst_reg_n test_mode scan_en
-  scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_out[16] scan_out[17] scan_out[18] scan_out[19]
-}
 
 # power grid
 set rail_width 0.44
