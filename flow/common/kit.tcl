@@ -85,3 +85,51 @@ proc scan_twin {master} {
 proc to_dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# instance names and their masters, to tell what a repair changed
+proc cell_census {} {
+  set census {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    dict set census [$inst getName] [$master getName]
+  }
+  return $census
+}
+
+# what changed since a census, written cell by cell to a report and summed in the log
+proc report_census_changes {stage before} {
+  global build_dir
+  set after [cell_census]
+  set added {}
+  set removed {}
+  set resized {}
+  dict for {name master} $after {
+    if {![dict exists $before $name]} {
+      lappend added [list $name $master]
+    } elseif {[dict get $before $name] ne $master} {
+      lappend resized [list $name [dict get $before $name] $master]
+    }
+  }
+  dict for {name master} $before {
+    if {![dict exists $after $name]} {
+      lappend removed [list $name $master]
+    }
+  }
+  set channel [open $build_dir/$stage.changes.rpt w]
+  foreach item $added { puts $channel "added [join $item { }]" }
+  foreach item $removed { puts $channel "removed [join $item { }]" }
+  foreach item $resized { puts $channel "resized [join $item { }]" }
+  close $channel
+  if {![llength $added] && ![llength $removed] && ![llength $resized]} {
+    puts "$stage: nothing changed"
+    return
+  }
+  set kinds {}
+  foreach item $added {
+    dict incr kinds [lindex $item 1]
+  }
+  set summary [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] { format "%d %s" $count $master }]
+  puts [format "%s: %d cells added (%s), %d removed, %d resized; the list is in %s.changes.rpt" $stage \
+    [llength $added] [join $summary {, }] [llength $removed] [llength $resized] $stage]
+}

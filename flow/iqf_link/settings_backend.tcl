@@ -17,7 +17,10 @@ set cts_max_slew 0.15
 
 # repairs
 set setup_margin 0.05
-set hold_margin 0.12
+# Hold before routing is repaired to a small margin, and the post-route repair on extracted wires takes it
+# to the margin that sign-off needs: the flow's extraction read fast-corner hold 0.02 ns better than sign-off.
+set hold_margin 0.03
+set routed_hold_margin 0.05
 set hold_area_limit 0.10
 
 # global route

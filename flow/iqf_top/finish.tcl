@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings_backend.tcl]
 
-open_corners detail_route
+open_corners eco
 read_built_constraints
 
 # fill cells alone: the kit's decap cells break M1.b once wires lie beside them

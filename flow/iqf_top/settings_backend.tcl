@@ -33,7 +33,12 @@ set register_delay_step 0.53
 
 # repairs
 set setup_margin 0.05
-set hold_margin 0.12
+# Hold before routing is repaired only where it fails: a margin just under zero leaves out the repair's own
+# padding of ends that meet narrowly, which took 600 buffers here. The post-route repair on extracted
+# wires then takes hold to the margin that sign-off needs, since the flow's extraction read fast-corner hold
+# up to 0.02 ns better than sign-off.
+set hold_margin -0.001
+set routed_hold_margin 0.05
 set hold_area_limit 0.10
 
 # Signals stop at TopMetal1: the router does not know the wide-line spacing of TopMetal2 (TM2.bR), and a
