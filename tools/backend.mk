@@ -2,7 +2,7 @@
 # partition's routed views
 KLAYOUT ?= klayout
 BACKEND_BUILD ?= $(BUILD)/iqf_link
-BACKEND_STAGES := cts global_route detail_route finish
+BACKEND_STAGES := cts global_route detail_route eco finish
 BACKEND_COMMON := flow/iqf_link/settings.tcl flow/iqf_link/settings_backend.tcl $(LAYOUT_COMMON)
 backend_env = LAYOUT_BUILD=$(BACKEND_BUILD) LAYOUT_NETLIST=$(SYNTH_NETLIST_iqf_link) LAYOUT_SDC=$(LAYOUT_SDC_iqf_link)
 
@@ -14,17 +14,20 @@ BACKEND_ALLOW := STA-1556 DRT-9890
 BACKEND_CHECKS_cts := placement power_grid clocked timed setup hold limits
 BACKEND_CHECKS_global_route := placement power_grid clocked timed setup hold limits
 BACKEND_CHECKS_detail_route := placement power_grid routed route_violations antennas
+BACKEND_CHECKS_eco := placement power_grid routed route_violations antennas clocked timed setup hold limits
 BACKEND_CHECKS_finish := placement power_grid routed route_violations antennas clocked timed setup hold limits
 
 BACKEND_PREVIOUS_cts := place
 BACKEND_PREVIOUS_global_route := cts
 BACKEND_PREVIOUS_detail_route := global_route
-BACKEND_PREVIOUS_finish := detail_route
+BACKEND_PREVIOUS_eco := detail_route
+BACKEND_PREVIOUS_finish := eco
 
 # the finish stage saves final.odb, final.def, final.v and final.spef
 BACKEND_OUTPUT_cts := cts.odb
 BACKEND_OUTPUT_global_route := global_route.odb
 BACKEND_OUTPUT_detail_route := detail_route.odb
+BACKEND_OUTPUT_eco := eco.odb
 BACKEND_OUTPUT_finish := final.odb
 
 define backend_stage
@@ -84,7 +87,7 @@ $(TOP_BUILD)/partition_views.stamp: $(TOP_VIEWS) FORCE
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/partition_views.stamp
 
-# The partition's abstract states no gate area at its inputs (ANT-9312): the top puts a diode beside each.
+# The partitions' test_mode input has nothing behind it, so its pin has no gate area (ANT-9312).
 # A constant partition output has no arc in its view (STA-9716).
 TOP_ALLOW := $(BACKEND_ALLOW) ANT-9312 STA-9716
 

@@ -28,6 +28,14 @@ $(BUILD)/sim/%.pass: $(BUILD)/sim/inputs.stamp $(BUILD)/sim/files.f
 	tail -1 $(BUILD)/sim/$*.log | grep -qx 'BENCH PASS' || { tail -20 $(BUILD)/sim/$*.log; exit 1; }
 	echo "$(POPPY_VERSION) $*: BENCH PASS" > $@
 
+# the register side's reset in capture, a bench of its own beside the locked one
+$(BUILD)/sim/capture_reset.pass: $(BUILD)/sim/inputs.stamp $(BUILD)/sim/files.f
+	$(POPPY) sim -f $(BUILD)/sim/files.f $(BENCH)/tb/iqf_tb_test_reset.sv $(addprefix -v ,$(SIM_MODELS)) +define+FUNCTIONAL \
+	  -nospecify --top iqf_tb_test_reset --threads 2 --cache $(BUILD)/sim/cache +test=capture_reset \
+	  +period_ns=$(SIM_PERIOD) > $(BUILD)/sim/capture_reset.log 2>&1 || { tail -20 $(BUILD)/sim/capture_reset.log; exit 1; }
+	tail -1 $(BUILD)/sim/capture_reset.log | grep -qx 'BENCH PASS' || { tail -20 $(BUILD)/sim/capture_reset.log; exit 1; }
+	echo "$(POPPY_VERSION) capture_reset: BENCH PASS" > $@
+
 .PHONY: sim
-sim: $(foreach run,$(SIM_RUNS),$(BUILD)/sim/$(run).pass)
-	@echo "simulator: $(words $(SIM_RUNS)) runs passed"
+sim: $(foreach run,$(SIM_RUNS) capture_reset,$(BUILD)/sim/$(run).pass)
+	@echo "simulator: $(words $(SIM_RUNS) capture_reset) runs passed"
