@@ -51,12 +51,12 @@ pins move by some tenths of a nanosecond from one placement to the next.
    * - ``bb_tx_tdata``, ``bb_tx_tuser``, ``bb_rx_tready``
      - slice flop, shift gate across 0.5 mm, 0.2 mm more
      - 1.8
-     - 0 to 3.0
+     - 0.1 to 3.0
      -
    * - ``bb_tx_tdest``, ``bb_tx_tvalid``
      - slice flop, shift gate across 0.5 mm, 0.2 mm more
      - 1.8
-     - 0 to 2.0
+     - 0.1 to 2.0
      -
    * - ``bb_rx_tdata``, ``bb_rx_tdest``, ``bb_rx_tuser``, ``bb_rx_tvalid``
      - shift gate across 0.5 mm, 0.2 mm more, slice mux (0.4 ns), setup,
@@ -73,22 +73,22 @@ pins move by some tenths of a nanosecond from one placement to the next.
    * - ``cfg_*``
      - table flop, shift gate across 0.5 mm, 0.7 mm more
      - 2.2
-     - 0 to 3.0
+     - 0.1 to 3.0
      -
    * - ``mgmt_tx_word``
      - management register (0.9 ns), shift gate across 0.5 mm, 0.5 mm more
      - 2.5
-     - 0 to 3.5
+     - 0.1 to 3.5
      -
    * - ``tmr_*``
      - timer flop, 3.8 mm, shift gate beside the pin
      - 3.9
-     - 0 to 5.0
+     - 0.3 to 5.0
      -
    * - ``rst_n``
      - synchronizer and test mux (0.5 ns), 2.5 mm of the reset tree
      - 4.5
-     - 0 to 5.0
+     - 0.3 to 5.0
      -
    * - ``stat_*``, ``mgmt_rx_word``
      - shift gate across 0.5 mm, 1.5 mm more, read mux (0.6 ns), setup,
@@ -118,8 +118,20 @@ pins move by some tenths of a nanosecond from one placement to the next.
 partition's logic alone, so the two budgets and that logic share one period.
 The inputs keep 2.0 ns and the output, which passes the slice's skid logic,
 takes 3.5 ns, which leaves the partition 2.4 ns for about 2.0 ns of logic and
-port buffers. The minimum of every budget is 0, because the partition must hold
-its inputs without credit for the top's wires.
+port buffers.
+
+The minimum of an input budget is the earliest the top can change the pin after
+the partition's mean clock arrival at the fast corner. Every input from the
+strip passes a top register's clock-to-output delay, a shift gate and at least
+0.5 mm of wire, and release 1.2's routed top delivered none of them earlier than
+0.147 ns, and no timer input or ``rst_n`` earlier than 0.50 ns. The budgets take
+0.1 and 0.3 ns of that, so the partition does not pad inputs that the top's own
+cells already delay. The top then closes hold at these pins against the
+partition's timing views, which state each input's hold requirement, and flat
+timing of the whole block confirms it. The link inputs come from the port
+column across 15 um, and the scan inputs from the tester, so their minimum
+stays 0. Outputs need no minimum credit, since a register's clock-to-output
+delay alone holds them.
 
 In ``shift`` the partition's clock is ``clk_test`` after the stagger of its
 group, so its registers capture ``L`` after the edge at the top's port. For a

@@ -47,7 +47,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["bb_tx_tdest", "bb_tx_tvalid"]
 modes = ["func", "capture"]
-input_ns = [0.0, 2.0]
+input_ns = [0.1, 2.0]
 
 [[timing.port]]
 name = ["bb_tx_tready"]
@@ -57,7 +57,7 @@ output_ns = [0.0, 3.5]
 [[timing.port]]
 name = ["bb_*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 3.0]
+input_ns = [0.1, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
@@ -69,17 +69,17 @@ output_ns = [0.0, 5.5]
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 3.0]
+input_ns = [0.1, 3.0]
 
 [[timing.port]]
 name = ["mgmt_tx_word"]
 modes = ["func", "capture"]
-input_ns = [0.0, 3.5]
+input_ns = [0.1, 3.5]
 
 [[timing.port]]
 name = ["tmr_*", "rst_n"]
 modes = ["func", "capture"]
-input_ns = [0.0, 5.0]
+input_ns = [0.3, 5.0]
 
 [[timing.port]]
 name = ["stat_*", "mgmt_rx_word"]

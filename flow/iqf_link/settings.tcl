@@ -49,5 +49,10 @@ set hand_cells {*u_cell}
 
 # placement
 set place_density 0.55
-set port_buffer_cell sg13g2_buf_4
+set input_buffer_cell sg13g2_buf_1
+set output_buffer_cell sg13g2_buf_4
+set ready_path_inputs {bb_tx_tdest* bb_tx_tvalid}
 set place_seed 1
+# tie cells at SRAM pins: the kit's fanout limit, and the span of the macro's edge that one may serve
+set tie_share_fanout 8
+set tie_share_span 30.0

@@ -32,8 +32,41 @@ foreach lib [dict get $view_libs $corner] {
 }
 read_db $build_dir/final.odb
 
+# The top's router and antenna repair read the abstract's gate area behind each input and the diffusion of
+# each output's driver. A signal pin without them must have nothing behind it.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  set channel [open $view_dir/$design.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set block [ord::get_db_block]
+  set counted 0
+  set open_pins {}
+  set name ""
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set signal 1
+      set antenna 0
+    } elseif {$name ne "" && [regexp {^    USE (POWER|GROUND)} $line]} {
+      set signal 0
+    } elseif {$name ne "" && [regexp {^    ANTENNA(GATE|DIFF)AREA } $line]} {
+      set antenna 1
+    } elseif {$name ne "" && $line eq "  END $name"} {
+      if {$signal && $antenna} {
+        incr counted
+      } elseif {$signal} {
+        if {[llength [[[$block findBTerm $name] getNet] getITerms]]} {
+          error "views: pin $name has cells behind it but no antenna area in the abstract"
+        }
+        lappend open_pins $name
+      }
+      set name ""
+    }
+  }
+  if {$counted == 0} {
+    error "views: no pin of the abstract has an antenna area"
+  }
+  puts "views: antenna area on $counted pins, none needed on [llength $open_pins] pins with nothing behind them ([join $open_pins {, }])"
 }
 
 # the timing view takes no driving cell at the ports, or every arc would count it
