@@ -31,60 +31,9 @@ report_tree_balance global_route
 report_shift_balance global_route
 report_hold_area
 
-# The partition's abstract states no gate area on its inputs, so neither the router nor antenna repair sees
-# the gates behind them. Each input gets a diode in the nearest row beside its pin: the strip's east edge
-# for the west pins, the port column for the east ones. They come after the repairs, whose buffers would
-# otherwise leave a diode on the driver's side of a pin's net.
-global_route -start_incremental
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diode_width [$diode_master getWidth]
-set row_pitch [to_dbu $row_height]
-set core_bottom [[$block getCoreArea] yMin]
-lassign [row_extents] strip_right column_left
-set pins {}
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  if {![[$inst getMaster] isBlock]} continue
-  set centre [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    set x [expr {[$box xMin] < $centre ? $strip_right - $diode_width : $column_left}]
-    set row [expr {int((([$box yMin] + [$box yMax]) / 2 - $core_bottom) / $row_pitch)}]
-    set diode [odb::dbInst_create $block $diode_master partition_diode_[llength $pins]]
-    $diode setLocation $x [expr {$core_bottom + $row * $row_pitch}]
-    $diode setOrient [expr {$row % 2 ? "MX" : "R0"}]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    lappend pins $iterm
-  }
-}
-join_regions
-global_connect
-detailed_placement
-
-# a diode is one more load for the fanout limit, which a driver of eight then breaks
-repair_design
-join_regions
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-
-puts "antennas: [llength $pins] diodes at the partitions' inputs"
-
-# Routing around the diodes lengthens a few long nets of the strip past their slew and load limits. One
-# more repair takes them up, and leaves the partitions' input nets and their diodes as they are.
-set pin_nets [get_nets [lsort -unique [lmap iterm $pins { [$iterm getNet] getName }]]]
-set_dont_touch $pin_nets
-global_route -start_incremental
-repair_design
-join_regions
-detailed_placement
-global_route -end_incremental
-unset_dont_touch $pin_nets
-
-# antennas of the top's own nets: diodes where a bridge to a higher layer cannot cure the net
+# Antennas: diodes where a bridge to a higher layer cannot cure the net. The partition's abstract gives the
+# gate area behind each input and the diffusion of each output's driver, so nets into the partitions count
+# their real gates.
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 join_regions
 check_placement -verbose

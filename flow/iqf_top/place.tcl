@@ -49,12 +49,14 @@ join_regions
 
 # One buffer at each port beside its pin, so that no port meets logic: the link ports' shift gates and the
 # register port's decode would otherwise face the pins. The trees come first, since they strip the
-# buffers under scan_en, and the buffers keep their size.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+# buffers under scan_en, and the buffers keep their size. Repair follows an input's buffer with more
+# where timing asks.
+buffer_ports -inputs -buffer_cell $input_buffer_cell
+buffer_ports -outputs -buffer_cell $output_buffer_cell
 set port_buffers {}
 foreach port [get_ports *] {
   set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]
-  if {[llength $cells] == 1 && [get_property $cells ref_name] eq $port_buffer_cell} {
+  if {[llength $cells] == 1 && [get_property $cells ref_name] in [list $input_buffer_cell $output_buffer_cell]} {
     lappend port_buffers [get_full_name $port] $cells
   }
 }

@@ -60,7 +60,10 @@ set sync_first_stage {*stage1*}
 # placement; the regions of links 1 and 2 and of the middle fill to 56% after repair, more than the strip
 set place_density 0.65
 set place_seed 1
-set port_buffer_cell sg13g2_buf_4
+# The block is signed off with 10 fF on every output, so a buffer of twice the smallest drive serves there;
+# inputs take the smallest.
+set input_buffer_cell sg13g2_buf_1
+set output_buffer_cell sg13g2_buf_2
 # the port column's cells stay this far from the partitions' edge, for the spacing of wells (NW.b1, NBL.c)
 set column_well_clearance 3.84
 set middle_density 0.5
