@@ -523,7 +523,12 @@ Modes
      - ``clk_test`` through the stagger delay line to five groups
 
 In ``test_mode`` both reset synchronizers are bypassed, so the resets come from
-the ports.
+the ports. In capture a reset is therefore asserted and released only while
+``clk_core`` and ``clk_reg`` are stopped low, and is held for its minimum
+length with both clocks running. A register-port request that is present at
+the first rising ``clk_reg`` edge after the release of ``rst_reg_n`` is taken at
+that edge, two edges earlier than in ``func``, and is acknowledged as a request
+to an idle port is.
 
 Test
 ----

@@ -261,3 +261,131 @@ registers were not drawn. Held on, each stage would load in every cycle as in
 release 1.1, and every reader of a stage is qualified by the stage's valid bit,
 so no port would change. The clock gates that synthesis adds are not in the RTL
 and so not in the draw.
+
+Release 1.3
+-----------
+
+Survivor 18 is answered by a second extra bench of the top, ``iqf_tb_test_reset``
+in ``tb/iqf_tb_test_reset.sv``, with the one run ``test=capture_reset``. It
+reuses the bench package, holds the top as ``dut`` and reaches nothing inside
+it. The run lasts 68 us of simulated time, about 1 s in Verilator.
+
+The run resets the register side as the resets are described in *Four-link IQ
+transport framer*, section Clocks, resets and modes, and in *Integration of
+iqf_top*, section Resets. In ``capture`` ``test_mode`` takes ``rst_reg_n``
+straight to the flops, so the reset is changed only with the clocks stopped low
+for 100 ns on either side. It is held for 25 ``clk_core`` and 10 ``clk_reg``
+edges with both clocks running. The four links send frames throughout with no
+carrier active. Every word is checked: word 0 numbers on across every reset,
+word 1 carries the management word and the payload words are fill. The reset
+is applied in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Register port when the reset is asserted
+     - Access after the release
+   * - ``func``
+     - idle
+     - read raised for the first ``clk_reg`` edge
+   * - ``capture``
+     - write to ``MGMT_TX`` held by the host, 0 to 12 ``clk_core`` cycles
+       after its request (13 cases, from before the port takes it to just
+       before ``reg_ack``)
+     - the same write, still held
+   * - ``capture``
+     - idle (4 cases)
+     - read raised for the first ``clk_reg`` edge
+   * - ``capture``
+     - a read raised in the reset and held
+     - the same read
+   * - ``capture``
+     - a write raised in the reset and dropped before its end
+     - none, and neither the register nor word 1 may change
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Source
+   * - ``reg_ack`` is low from the assertion to the release and never rises
+       without ``reg_req``
+     - Four-link IQ transport framer, Resets
+   * - the access after the release is answered without ``reg_err``, and a
+       held write takes effect
+     - Interface, Requests that meet
+   * - tables, management words, counters, status and TIMER are kept, ID and
+       CARRIERS read their values, and every register used reads zero after
+       power-on
+     - Four-link IQ transport framer, Resets, and Interface, Registers
+   * - the first access after a release in ``capture`` is acknowledged no later
+       than any other access in ``capture``, and at least two ``clk_reg`` edges
+       sooner than after a release in ``func``
+     - Four-link IQ transport framer, Modes (``test_mode`` bypasses both reset
+       synchronizers)
+
+The documents give no latency of the handshake in cycles, so the run measures
+its own. It counts the rising ``clk_reg`` edges from a request, or from the
+release, to the falling edge at which the host sees ``reg_ack``. An access that
+closely follows another takes one edge more, while the previous handshake
+returns to idle.
+
+.. list-table:: Acknowledge latency in ``clk_reg`` edges, clk_core at 8.138 ns
+   :header-rows: 1
+
+   * - Access
+     - ``func``
+     - ``capture``
+     - ``capture``, survivor 18
+   * - any other access
+     - 6 to 7
+     - 6 to 7
+     - 6 to 7
+   * - first after the release
+     - 8
+     - 6
+     - 8
+
+Survivor 18 was made by hand in a scratch copy of the RTL, with the select of
+``u_reg_reset_mux`` tied to 0. The run failed on it in the simulator and in
+Verilator from a start of ones, with 18 errors, one for each release in
+``capture``. The first was ``reset 0 core cycles into a write: first access
+after the register reset acknowledged 8 clk_reg edges after the release,
+against 7 at most for other accesses in capture and 8 after a release in
+func``. On the RTL the run passed in the simulator for seeds 1 to 7 and for
+``clk_core`` periods of 7.5, 8.0, 9.1 and 12 ns, and in Verilator from zeros,
+ones and a random start.
+
+Coverage and mutants of the top were then run on release 1.2's RTL with the new
+bench (``signoff run signoff/iqf_top.toml --only coverage,mutants -j 4``). Both
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - With ``test=capture_reset``
+   * - mutants caught, all modules
+     - 29 of 30, 96.7%
+     - 30 of 30, 100%
+   * - mutants caught, control logic
+     - 19 of 20, 95%
+     - 19 of 20, 95%
+   * - survivors
+     - 18 and 105
+     - 105, ``cmd_valid`` never reset (``iqf_tx_scheduler.sv:391``)
+   * - lines and branches covered
+     - 99.9% and 99.4%
+     - 99.9% and 99.4%
+
+The mutant list gives ``18,all,caught,iqf_tb_test_reset.test=capture_reset``.
+Mutants 28 and 32 were proved equivalent, and 1 and 7 were set aside by the
+check's rule. Extra benches do not count at a release, where the design's own
+bench still catches 96.7% and 95% and survivor 18 still counts. The partition
+was not run again, since its RTL and bench are unchanged. The gate-level check
+runs the design's bench alone, so the new run has not been run on a netlist.
+The first attempt of this check failed on the bench itself, which printed
+``BENCH FAIL`` after ``BENCH PASS`` because Verilator runs on past ``$finish``
+to the end of the time step. The bench was corrected before the run above.

@@ -23,3 +23,10 @@ max = 147.4
 top = "iqf_tb"
 files = ["$build/bench/model/iqf_model_pkg.sv", "$build/bench/tb/iqf_tb_pkg.sv", "$build/bench/tb/iqf_tb.sv"]
 plusargs = ["+test=rtd_sync"]
+
+# A register reset in capture mode, where test_mode takes rst_reg_n past its synchronizer, with the first
+# access in the first clk_reg cycle after the release.
+[[extra_bench]]
+top = "iqf_tb_test_reset"
+files = ["$build/bench/model/iqf_model_pkg.sv", "$build/bench/tb/iqf_tb_pkg.sv", "$build/bench/tb/iqf_tb_test_reset.sv"]
+plusargs = ["+test=capture_reset"]
