@@ -134,10 +134,10 @@ if {$rows_area <= 0} {
   fail "utilization: no row in $region"
 } else {
   set utilization [expr {$counted_area / $rows_area}]
-  set text [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of %s), target %.0f%% +- %.0f points" \
+  set text [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of %s), at most %.0f%% and at least %.0f%%" \
     [expr {100 * $utilization}] $counted_area $rows_area $region [expr {100 * $utilization_target}] \
-    [expr {100 * $utilization_tolerance}]]
-  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    [expr {100 * ($utilization_target - $utilization_tolerance)}]]
+  if {$utilization > $utilization_target || $utilization < $utilization_target - $utilization_tolerance} {
     fail $text
   } else {
     pass $text

@@ -120,3 +120,8 @@ reason = "the partition carries test_mode in its port list, but its reset comes 
 [[goal]]
 figure = "power_mw"
 max = 33.2
+
+# release 1.3's area recovery on the same outline: 4% under release 1.2's 625,320 um2 of standard cells
+[[goal]]
+figure = "cell_area_um2"
+max = 600300

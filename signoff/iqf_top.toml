@@ -17,6 +17,11 @@ gds = "$build/iqf_top/final.gds"
 figure = "power_mw"
 max = 147.4
 
+# release 1.3's area recovery on the same outline: 6% under release 1.2's 614,452 um2 of standard cells
+[[goal]]
+figure = "cell_area_um2"
+max = 577600
+
 # The bench allows twelve runs, so the run of the round-trip delay's valid bit across loss of sync
 # stands as a second bench of the same top, for coverage and mutants.
 [[extra_bench]]
