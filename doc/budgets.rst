@@ -120,18 +120,23 @@ The inputs keep 2.0 ns and the output, which passes the slice's skid logic,
 takes 3.5 ns, which leaves the partition 2.4 ns for about 2.0 ns of logic and
 port buffers.
 
-The minimum of an input budget is the earliest the top can change the pin after
-the partition's mean clock arrival at the fast corner. Every input from the
-strip passes a top register's clock-to-output delay, a shift gate and at least
-0.5 mm of wire, and release 1.2's routed top delivered none of them earlier than
-0.147 ns, and no timer input or ``rst_n`` earlier than 0.50 ns. The budgets take
-0.1 and 0.3 ns of that, so the partition does not pad inputs that the top's own
-cells already delay. The top then closes hold at these pins against the
-partition's timing views, which state each input's hold requirement, and flat
-timing of the whole block confirms it. The link inputs come from the port
-column across 15 um, and the scan inputs from the tester, so their minimum
-stays 0. Outputs need no minimum credit, since a register's clock-to-output
-delay alone holds them.
+The minimum of an input budget is credit for the top's own cells ahead of the
+pin, counted from the partition's mean clock arrival at the fast corner. A
+strip input leaves a top register and passes a shift gate, and a timer input or
+``rst_n`` also the timer's or the reset's buffer tree, before any wire.
+Release 1.2's routed top delivered no strip input earlier than 0.147 ns and no
+timer input or ``rst_n`` earlier than 0.50 ns, and release 1.3's layout none
+earlier than 0.141 ns (``bb_tx_tdata[43]`` of link 0) and 0.387 ns
+(``tmr_x[3]`` of link 2). The budgets take 0.1 and 0.3 ns, so the partition does
+not pad inputs that the top's cells already delay. They are not a bound that
+the top's placement guarantees: the top's sign-off checks hold at every
+partition pin against the partition's timing views, which carry each input's
+hold requirement, and flat timing of the whole block checks it again. In
+capture the resets change only with the clocks stopped, so ``rst_n``'s minimum
+binds in ``func`` alone. The link inputs come from the port column across
+15 um, and the scan inputs from the tester, so their minimum stays 0. Outputs
+need no minimum credit, since a register's clock-to-output delay alone holds
+them.
 
 In ``shift`` the partition's clock is ``clk_test`` after the stagger of its
 group, so its registers capture ``L`` after the edge at the top's port. For a
@@ -209,10 +214,9 @@ each group at its own time after the ``clk_test`` edge at the port, within
 an output strobed at ``T`` needs the output delay ``40 - T + M``. ``M`` moves
 by more than a stagger step between corners, so the shift constraints take
 each corner's own ``M`` from the layout and give that corner the tester's
-window less ``M``. The stagger check of release 1.2's run at 8646a86
-(runs/release_1_2.rst) reads ``M`` as 19.464 ns at the slow corner, 12.238 ns
-at the typical and 8.341 ns at the fast (release 1.0: 19.130, 12.035 and
-8.212 ns).
+window less ``M``. The stagger check of release 1.3's layout reads ``M`` as
+19.285 ns at the slow corner, 12.138 ns at the typical and 8.284 ns at the fast
+(release 1.2: 19.464, 12.238 and 8.341 ns).
 
 .. list-table:: Tester times of the top's scan ports in ``shift`` (``clk_test``, 40 ns)
    :header-rows: 1
@@ -240,9 +244,13 @@ at the typical and 8.341 ns at the fast (release 1.0: 19.130, 12.035 and
 
 Links 2 and 3 are driven 6 ns after an edge for the capture at the next one,
 and strobed 4 and 8 ns into the next period. The sign-off configuration
-holds the slow corner's windows, taken with ``M`` = 19.2 ns and 0.3 ns inside
+holds the slow corner's windows, taken with ``M`` = 19.3 ns and 0.3 ns inside
 them; at a faster corner the constraints widen the window to hold the
-configured one, which only adds pessimism there.
+configured one, which only adds pessimism there. With the measured 19.285 ns,
+each configured input budget lies 0.285 ns inside the tester's window at its
+early end and 0.315 ns at its late end, and each output budget 0.315 ns and
+0.285 ns. ``M`` may move by 0.285 ns either way before a budget leaves the
+window.
 
 .. list-table:: Top scan-port budgets in ``shift`` in the sign-off configuration (ns)
    :header-rows: 1
@@ -251,17 +259,17 @@ configured one, which only adds pessimism there.
      - Input
      - Output
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 10.1 to 11.5
-     - 28.5 to 29.9
+     - 10.0 to 11.4
+     - 28.6 to 30.0
    * - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 10.1 to 11.5
-     - 23.5 to 24.9
+     - 10.0 to 11.4
+     - 23.6 to 25.0
    * - ``scan_in[11:8]``, ``scan_out[11:8]``
-     - 26.1 to 27.5
-     - 14.5 to 15.9
+     - 26.0 to 27.4
+     - 14.6 to 16.0
    * - ``scan_in[15:12]``, ``scan_out[15:12]``
-     - 26.1 to 27.5
-     - 10.5 to 11.9
+     - 26.0 to 27.4
+     - 10.6 to 12.0
 
 The functional ports (``bb_*``, ``link*``, ``reg_*``) are held steady in
 shift and are timed from 8.5 to 22.0 ns at the inputs and 13.0 to 26.5 ns at

@@ -36,37 +36,37 @@ lib = { slow = "$build/iqf_link/routed/iqf_link_slow.lib", typical = "$build/iqf
 report = "$build/signoff/iqf_link/report.json"
 
 # Shift ports: each group's drive and strobe after the clk_test edge at the port, less the slow corner's mean
-# arrival of 19.2 ns, 0.3 ns inside the tester's 2 ns window
+# arrival of 19.3 ns, 0.3 ns inside the tester's 2 ns window
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]",
         "scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]"]
 modes = ["shift"]
-input_ns = [10.1, 11.5]
+input_ns = [10.0, 11.4]
 
 [[timing.port]]
 name = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]"]
 modes = ["shift"]
-input_ns = [26.1, 27.5]
+input_ns = [26.0, 27.4]
 
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
 modes = ["shift"]
-output_ns = [28.5, 29.9]
+output_ns = [28.6, 30.0]
 
 [[timing.port]]
 name = ["scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
 modes = ["shift"]
-output_ns = [23.5, 24.9]
+output_ns = [23.6, 25.0]
 
 [[timing.port]]
 name = ["scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"]
 modes = ["shift"]
-output_ns = [14.5, 15.9]
+output_ns = [14.6, 16.0]
 
 [[timing.port]]
 name = ["scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]"]
 modes = ["shift"]
-output_ns = [10.5, 11.9]
+output_ns = [10.6, 12.0]
 
 [[timing.port]]
 name = ["bb_*", "link*", "reg_*"]
