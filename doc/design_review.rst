@@ -299,3 +299,84 @@ so its findings on them no longer apply.
 The divider, rate and write stages load with the valid bit that travels with
 them, and every reader of a stage is qualified by that bit, so the review found
 no case in which a port sees the change.
+
+Review of the area recovery
+---------------------------
+
+Release 1.3's change for area was reviewed for faults against the
+requirements, the specification and the change: minimum input budgets of the
+partition, smaller port buffers, shared tie cells at the SRAM pins, the
+partition's antenna data in place of the top's diodes, hold repaired before
+routing to a smaller margin with a post-route repair stage, and the top's pin
+table. The review timed the boundary on the first layouts of the change with
+the flow's parasitics, at the fast and slow corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The change as first laid out left the top at 585,826 um2, 8,226 um2
+       over its goal. Its hold cells had not fallen (1,665), since the repair
+       before routing padded ends that met narrowly.
+     - major
+     - Hold before routing at the top to a margin just under zero, the
+       post-route stage to 0.05 ns, and output port buffers of twice the
+       smallest drive; area recovery after routing was tried and taken out
+       (runs/area_1_3.rst, attempts C to F).
+     - sign-off ``goals`` on ``cell_area_um2``; sign-off ``slack``
+   * - A2
+     - The basis of the minimum budgets named at least 0.5 mm of wire on
+       every strip input, but one input of the first layout reached its pin
+       over 45 um, and the earliest timer input arrived 0.331 ns after the
+       partition's mean clock, 0.031 ns over its budget.
+     - minor
+     - The budgets are stated as credit for the top's cells, and the top's
+       sign-off checks hold at every partition pin against the views, which
+       carry each input's hold requirement (doc/budgets.rst).
+     - sign-off ``slack`` of the top (hold at the partition pins, every mode
+       and corner); ``make flat-timing``
+   * - A3
+     - A utilization floor three points under the target left the top a
+       window of 6,250 um2, which further recovery would leave.
+     - minor
+     - ``make layout-targets`` holds the utilization at most at its target
+       and has no floor.
+     - ``make layout-targets`` and its negative cases
+   * - A4
+     - ``make flat-hierarchy`` compares views against flat timing at the
+       partitions' inputs for setup at the slow and typical corners and for
+       hold at the fast one only, while the top now closes hold at those pins
+       at the slow corner too.
+     - minor
+     - none: ``make flat-timing`` reads hold of every endpoint flat at every
+       corner, and the slow corner's hold slack at the partition pins was
+       0.48 ns or more
+     - ``make flat-timing``
+   * - A5
+     - The partitions' latency in the top's settings was that of an earlier
+       partition (mean 1.403 ns slow, against 1.508 ns for release 1.3), so
+       the tree's report and its trim decision read each partition 0.10 ns
+       early.
+     - minor
+     - The table is renewed from release 1.3's routed partition. No trim
+       buffer is placed either way.
+     - ``make clock-tree-check`` (flat insertion and skew)
+   * - A6
+     - ``rst_n``'s minimum budget of 0.3 ns holds in capture too, where the
+       top does not time hold from ``rst_core_n``.
+     - minor
+     - none: in capture the resets change only with the clocks stopped
+       (specification, Modes)
+     - ``tb/iqf_tb_test_reset.sv`` (capture resets with the clocks stopped)
+   * - A7
+     - The floorplan's check of the east pins compared their height with the
+       partition's pin, not their layer.
+     - minor
+     - The check compares the layer too.
+     - the top's floorplan stage

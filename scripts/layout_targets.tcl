@@ -6,7 +6,6 @@ source flow/$level/settings.tcl
 
 set floorplan_target $utilization_target
 set utilization_target [setting TARGETS_UTILIZATION [dict get {iqf_link 0.48 iqf_top 0.52} $level]]
-set utilization_tolerance [setting TARGETS_UTILIZATION_TOLERANCE 0.03]
 set max_channel [setting TARGETS_MAX_CHANNEL 25.0]
 set channel_tolerance 0.5
 set max_hold_share [setting TARGETS_MAX_HOLD_SHARE 0.10]
@@ -134,10 +133,9 @@ if {$rows_area <= 0} {
   fail "utilization: no row in $region"
 } else {
   set utilization [expr {$counted_area / $rows_area}]
-  set text [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of %s), at most %.0f%% and at least %.0f%%" \
-    [expr {100 * $utilization}] $counted_area $rows_area $region [expr {100 * $utilization_target}] \
-    [expr {100 * ($utilization_target - $utilization_tolerance)}]]
-  if {$utilization > $utilization_target || $utilization < $utilization_target - $utilization_tolerance} {
+  set text [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of %s), at most %.0f%%" \
+    [expr {100 * $utilization}] $counted_area $rows_area $region [expr {100 * $utilization_target}]]
+  if {$utilization > $utilization_target} {
     fail $text
   } else {
     pass $text

@@ -97,8 +97,10 @@ foreach cell $links {
     set name [$mterm getName]
     if {![string match link_* $name]} continue
     set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-    set box [[lindex [[$block findBTerm link${link}_[string range $name 5 end]] getBPins] 0] getBBox]
-    if {[$box yMin] + [$box yMax] != 2 * $y + [$shape yMin] + [$shape yMax]} {
+    set port_pin [lindex [[$block findBTerm link${link}_[string range $name 5 end]] getBPins] 0]
+    set box [lindex [$port_pin getBoxes] 0]
+    if {[$box yMin] + [$box yMax] != 2 * $y + [$shape yMin] + [$shape yMax] ||
+        [[$box getTechLayer] getName] ne [[$shape getTechLayer] getName]} {
       error "floorplan: pin link${link}_[string range $name 5 end] is not across from its partition's pin"
     }
   }

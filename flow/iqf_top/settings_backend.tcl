@@ -10,11 +10,11 @@ set layout_dont_use {
   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 
-# latency from the partition's clk pin to its registers at each corner (least, mean, most), from its
-# routed layout
+# latency from the partition's clk pin to its registers at each corner (least, mean, most), from release
+# 1.3's routed partition with the flow's extraction
 set partition_latency {
-  slow {1.325 1.403 1.459}
-  fast {0.571 0.612 0.642}
+  slow {1.388 1.508 1.598}
+  fast {0.594 0.640 0.676}
 }
 
 # clock tree; a partition's pin takes a trim buffer for each step that its registers run ahead of the
