@@ -118,7 +118,7 @@ signoff-shift: | $(BENCH)/design.json
 	! grep -q -E '^(FAIL|ERROR)' $(SIGNOFF_OUT)/iqf_link_shift.log $(SIGNOFF_OUT)/iqf_top_shift.log
 	test $$(grep -c -E '^PASS +(power|ir|grid)' $(SIGNOFF_OUT)/iqf_link_shift.log $(SIGNOFF_OUT)/iqf_top_shift.log | awk -F: '{n += $$2} END {print n}') -eq 6
 
-project-checks: layout-targets ir-maps-negative scan-sim scan-sim-negative reset-sim reset-sim-negative \
+project-checks: layout-targets layout-targets-negative ir-maps-negative scan-sim scan-sim-negative reset-sim reset-sim-negative \
   flat-timing flat-timing-negative clock-tree-check clock-tree-check-negative stagger-check stagger-check-negative \
   flat-hierarchy flat-hierarchy-negative antenna-strict rtd-formal
 

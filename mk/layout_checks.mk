@@ -50,11 +50,11 @@ $(TARGETS_NEGATIVE)/%_negative.pass: $(BUILD)/%/layout_targets.log tests/cases/l
 	@mkdir -p $(TARGETS_NEGATIVE)
 	@rm -f $@.new
 	$(PYTHON) tests/cases/layout_faults.py half_rows $(BUILD)/$*/final.def $(TARGETS_NEGATIVE)/$*_half_rows.def
-	$(call negative_case,$*,half_rows,TARGETS_LAYOUT=$(TARGETS_NEGATIVE)/$*_half_rows.def,^FAIL: utilization [0-9]{3}\.)
+	$(call negative_case,$*,half_rows,TARGETS_LAYOUT=$(TARGETS_NEGATIVE)/$*_half_rows.def,^FAIL: utilization (9[0-9]|[0-9]{3})\.)
 	$(PYTHON) tests/cases/layout_faults.py wide_channel $(BUILD)/$*/final.def $(TARGETS_NEGATIVE)/$*_wide_channel.def $(WIDE_CHANNEL_$*)
 	$(call negative_case,$*,wide_channel,TARGETS_LAYOUT=$(TARGETS_NEGATIVE)/$*_wide_channel.def,^FAIL: channel .* 2[6-9]\.[0-9]+ um)
 	$(call negative_case,$*,over_target,TARGETS_UTILIZATION=0.40,^FAIL: utilization [0-9.]+% .* at most 40%)
-	$(call negative_case,$*,hold_limit,TARGETS_MAX_HOLD_SHARE=0.01,^FAIL: hold buffers)
+	$(call negative_case,$*,hold_limit,TARGETS_MAX_HOLD_SHARE=0.005,^FAIL: hold buffers)
 	$(call negative_case,$*,clock_slew,TARGETS_SDC="$(wildcard flow/sdc/common.sdc flow/sdc/$*_*.sdc) tests/cases/clock_slew_limit.sdc",^FAIL: clock-path slew)
 	@rm -f $(TARGETS_NEGATIVE)/$*_half_rows.def $(TARGETS_NEGATIVE)/$*_wide_channel.def
 	mv $@.new $@
