@@ -101,8 +101,10 @@ the top it also checks that each link's tables, slices and shift gates lie
 within its partition's span and half a channel, and that the register port,
 timer and clock entry lie within 300 um of the middle. The layout target check
 (``scripts/layout_targets.tcl``, run by ``make layout-targets``) measures the
-routed layout, fill aside, against the targets themselves. The results of
-``make check`` and ``make layout-targets`` at f35c69b are below.
+routed layout, fill aside, against the targets themselves: the routed
+utilization must not exceed 48% in the partition and 52% in the strip. The
+results of ``make check`` and ``make layout-targets`` on release 1.3's layout
+are below.
 
 .. list-table:: Utilization
    :header-rows: 1
@@ -114,16 +116,16 @@ routed layout, fill aside, against the targets themselves. The results of
      - Routed utilization
    * - partition
      - 1,273,761 um2
-     - 566,917 um2 (44.5%)
-     - 609,898 um2
-     - 47.9%
+     - 564,518 um2 (44.3%)
+     - 590,738 um2
+     - 46.4%
    * - top strip
      - 1,131,641 um2
-     - 524,841 um2 (46.4%)
-     - 594,840 um2
-     - 52.6%
+     - 520,167 um2 (46.0%)
+     - 564,084 um2
+     - 49.8%
 
-The port column holds a further 20,508 um2 of the top's cells after routing.
+The port column holds a further 13,412 um2 of the top's cells after routing.
 
 Cell counts
 ^^^^^^^^^^^
@@ -134,10 +136,11 @@ The first estimates of the requirements, 19,000 placed cells a partition and
 routed cells a partition and about 33,000 of the top's own, and nothing was
 padded or cut to move them. The partition's synthesized netlist is already
 over its estimate, mostly from the eight carriers' tables and accumulators in
-each direction (6,031 flops). The top's own logic holds a shift gate at every
+each direction (6,035 flops). The top's own logic holds a shift gate at every
 partition pin that shift must hold still (5,260 cells) and the carrier tables
 of the four links (3,456 flops), neither of which the estimate counted.
-Layout then adds the cells listed below (``make layout-targets`` at f35c69b).
+Layout then adds the cells listed below (``scripts/area_breakdown.py`` on
+release 1.3's layout; release 1.2's are in ``runs/area_1_2.rst``).
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -149,29 +152,40 @@ Layout then adds the cells listed below (``make layout-targets`` at f35c69b).
      - 19,000
      - 13,000
    * - synthesized
-     - 20,372
-     - 19,616
-   * - tie cells at the flops' unused clear pins
-     - 1,599
+     - 20,689
+     - 19,604
+   * - tie cells at the flops' unused clear pins and other constant pins
+     - 583
      - 155
+   * - tie cells at the SRAMs' tied pins, up to eight pins each
+     - 176
+     -
    * - port buffers
      - 1,283
      - 1,267
    * - clock tree buffers
-     - 1,148
-     - 1,545
+     - 1,284
+     - 1,704
    * - hold buffers
-     - 2,232
-     - 1,563
-   * - buffers for fan-out, slew and timing repair and the reset and scan-enable trees, net of resized logic
-     - 2,408
-     - 4,754
-   * - diodes, at the partitions' inputs at the top
+     - 404
+     - 806
+   * - buffers for fan-out, slew and timing repair and the reset and
+       scan-enable trees, net of removed synthesis cells
+     - 2,831
+     - 4,590
+   * - diodes
      - 1
-     - 4,316
+     - 0
    * - routed
-     - 29,043
-     - 33,216
+     - 27,251
+     - 28,126
+
+The layout's hold repair before routing aims at a small margin (0.03 ns in the
+partition, zero at the top), and a repair stage after detailed routing
+(``flow/*/eco.tcl``) takes setup, hold and slew to their margins on the
+extracted wires, routing each round again in place. Its log, and
+``eco.changes.rpt`` beside it, name every cell that it added, removed or
+resized, or say that nothing changed.
 
 Fill, decap and the SRAMs are not counted.
 

@@ -87,3 +87,10 @@ iqf_link,power_d_pins_held,2026-12-26,b23eb1e,finish,+0.701,0.00,+0.090,0,0,6253
 iqf_top,power_d_pins_held,2026-12-26,b23eb1e,finish,+1.017,0.00,+0.073,0,0,,"register port as in 1.1; top's own cells 16.45 mW; placed HPWL 3.33 m; 9199 gcell edges over capacity; sign-off slack and electrical passed"
 iqf_link,release_1_2,2026-12-27,8646a86,signoff,+0.491,0.00,+0.073,0,0,625320,"release 1.2: fresh-clone make signoff with the locked limits beside it; 167 min; status 0; SIGNOFF PASS 29 checks with lock and goals; power 31.909 mW (36.88 in 1.1); shift 10.885 mW"
 iqf_top,release_1_2,2026-12-27,8646a86,signoff,+0.401,0.00,+0.074,0,0,614452,"same run; SIGNOFF PASS 30 checks with lock levels and goals; power with partitions 144.09 mW (163.7 in 1.1); shift 55.40 mW; every project check passed; hand-off 25 files a level"
+iqf_link,area_a_ties_hold,2026-12-27,9aaa8c0+,finish,+0.624,0.00,+0.073,,n/a,612710,"SRAM ties shared (840 removed); hold before routing 0.03 ns and post-route repair to 0.05 ns; hold cells 25627 um2; flow figures, area the flow's own sum"
+iqf_link,area_b_budgets,2026-12-27,9aaa8c0+,signoff,+0.595,0.00,+0.052,,n/a,590738,"A and minimum input budgets 0.1 and 0.3 ns, input buffers sg13g2_buf_1; hold cells 404 (5055 um2); power 31.686 mW; sign-off slack electrical antenna placement structure power"
+iqf_top,area_b_budgets,2026-12-27,9aaa8c0+,signoff,+0.783,0.00,+0.042,,n/a,585826,"no diodes at the partitions' inputs (4316 in 1.2), input buffers sg13g2_buf_1; hold cells 1665; area from the flow's own sum"
+iqf_top,area_c_recover,2026-12-27,9aaa8c0+,signoff,-0.653,,+0.036,,n/a,574495,"B and area recovery in the post-route repair at a 0.3 ns setup margin; flow +0.425 ns; sign-off fails on u_reg_port.state[2] to status_word[31]; taken out"
+iqf_top,area_d_recover_buffers_kept,2026-12-27,9aaa8c0+,signoff,-0.097,,,,n/a,582290,"C with repair buffers held at their size; fails on u_reg_port.core_addr[8] to u_carrier_config.read_entry[0]; taken out"
+iqf_top,area_e_hold_zero,2026-12-27,9aaa8c0+,finish,+0.665,0.00,+0.051,,n/a,578909,"B and top hold before routing to a margin just under zero; hold cells 1047; flow figures"
+iqf_top,area_f_output_buffers,2026-12-27,76d7589,signoff,+0.472,0.00,+0.042,,n/a,577496,"E and output port buffers sg13g2_buf_2; sign-off slack electrical antenna placement structure passed"
