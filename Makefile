@@ -109,10 +109,12 @@ signoff-iqf_link signoff-iqf_top: signoff-%: | $(BENCH)/design.json
 	tail -1 $(SIGNOFF_OUT)/$*.log
 	tail -1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS'
 
-# the shift workload's power, grid and drop, as a second configuration of each level
+# The shift workload's power, grid and drop, as a second configuration of each level. The top counts each
+# partition at the figure written in its shift configuration, which must be the partition's own run's.
 signoff-shift: | $(BENCH)/design.json
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF_RUN) signoff/iqf_link_shift.toml --only power,ir,grid -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iqf_link_shift > $(SIGNOFF_OUT)/iqf_link_shift.log 2>&1 || true
+	$(PYTHON) scripts/shift_macro_power.py $(SIGNOFF_OUT)/iqf_link_shift/report.json signoff/iqf_top_shift.toml
 	$(SIGNOFF_RUN) signoff/iqf_top_shift.toml --only power,ir,grid -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iqf_top_shift > $(SIGNOFF_OUT)/iqf_top_shift.log 2>&1 || true
 	grep -h -E '^(PASS|FAIL|ERROR) +(power|ir|grid)' $(SIGNOFF_OUT)/iqf_link_shift.log $(SIGNOFF_OUT)/iqf_top_shift.log
 	! grep -q -E '^(FAIL|ERROR)' $(SIGNOFF_OUT)/iqf_link_shift.log $(SIGNOFF_OUT)/iqf_top_shift.log

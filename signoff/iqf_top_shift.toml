@@ -7,6 +7,7 @@ workload = "test=shift"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
 
-# each partition's own power in shift, from the shift configuration's run of the partition (power_mw)
+# each partition's own power in shift, from the shift configuration's run of the partition (power_mw), which
+# make signoff-shift compares with this figure
 [power.macro_mw]
-iqf_link = 10.885
+iqf_link = 11.172
