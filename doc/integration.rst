@@ -10,18 +10,23 @@ supply enters through TopMetal2 taps on the north and south edges. The block
 runs ``clk_core`` at 122.88 MHz and ``clk_reg`` at 50 MHz, and ``clk_test`` at
 25 MHz in shift.
 
-Figures come from release 1.2's run at 8646a86, the ``make signoff`` run from
+Figures come from release 1.3's run at 44cfa18, the ``make signoff`` run from
 a fresh clone of that commit, unless a table names another run. Outline, pins
 and taps are measured in that run's DEF of the top. Its outline, rows,
-partition placements, power grid, supply pins and east-edge ports are those of
-release 1.0's and 1.1's top, compared shape by shape with release 1.0's DEF.
+partition placements, power grid and pins match release 1.2's DEF shape for
+shape. The outline, rows, partition placements, power grid, supply pins and
+east-edge ports are also those of release 1.0's and 1.1's top.
 
-Release 1.2 is a new layout of both levels from the RTL, made to recover power,
-with the function of release 1.1. Outline, ports and the partition's pin
-positions are release 1.1's. The top's own pins on the west edge were placed
-again with the new netlist, so most of them have moved (Pins). The RTD
-register's valid bit clears on a loss of sync as in release 1.1
-(``doc/interface.rst``, Round-trip delay).
+Release 1.3 is a new layout of both levels, made to recover standard-cell
+area, with the function, ports and outlines of release 1.2. The partition holds
+590,738 um2 of standard cells (625,320 um2 in release 1.2) and the top's own
+logic 577,496 um2 (614,452 um2). The partition's pins stay where release 1.1
+placed them, and the top's own pins are placed from a table of release 1.2's
+routed pins, so every pin of the block is where release 1.2 has it (Pins). The
+port buffers are smaller, which changes the timing models (Hand-off views), and
+the top no longer places a diode beside each partition input. The RTD
+register's valid bit clears on a loss of sync as in release 1.1 (Interface,
+Round-trip delay).
 
 Hand-off views
 --------------
@@ -32,7 +37,7 @@ top's files come from ``build/iqf_top`` and its sign-off run under
 ``build/signoff``, and the manifest names that database and run as their
 source. It copies a layout only together with the sign-off run that passed
 it. The DEF and GDS must carry the hashes that the run recorded, and each
-mode's constraints must be the ones the run read. In release 1.2's run it wrote
+mode's constraints must be the ones the run read. In release 1.3's run it wrote
 25 files for each level. The chip needs the views of ``iqf_top``. Those of
 ``iqf_link`` serve flat analysis of the block, because the top's netlist
 instantiates the partition and its SPEF stops at the partition's pins.
@@ -92,14 +97,54 @@ false paths from ``scan_en`` and ``test_mode``), so they can be pessimistic on
 those paths. Shift is timed with the netlists, the parasitics and the ``shift``
 constraints.
 
+Apart from the clocks and ``scan_en``, each input of the top meets an
+``sg13g2_buf_1`` beside its pin, or a delay cell of the hold repair at 40 of
+the baseband transmit inputs, and each output is driven by an
+``sg13g2_buf_2``. In release 1.2 the port buffers were ``sg13g2_buf_4``, and
+most baseband transmit inputs met a delay cell. The timing models and the
+abstract of release 1.3 therefore give most inputs less capacitance and every
+output a weaker drive than release 1.2's did. ``scan_en`` now drives its
+buffer tree directly and presents about 3.5 times the capacitance of release
+1.2.
+
+.. list-table:: Pins of the top in the slow timing model and the abstract
+   (hand-off of release 1.3's run at 44cfa18 and of release 1.2's run at
+   8646a86)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+   * - input capacitance, all but the clocks and ``scan_en``
+     - 1.7 to 6.3 fF
+     - 1.5 to 28.1 fF
+   * - input capacitance of ``clk_core``, ``clk_reg``, ``clk_test``
+     - 59.1, 5.5, 40.5 fF
+     - 83.2, 6.3, 46.6 fF
+   * - input capacitance of ``scan_en``
+     - 151.3 fF
+     - 43.7 fF
+   * - output delay added per pF of load, 10 to 100 fF
+     - 2.3 ns
+     - 1.3 ns
+   * - output maximum load
+     - 0.6 pF
+     - 1.2 pF
+   * - gate area behind an input
+     - 0.11 to 2.18 um2
+     - 0.11 to 3.08 um2
+   * - diffusion area of an output
+     - 0.71 um2
+     - 1.41 um2
+
 Each timing view reads the sign-off extraction of its own corner. In release
 1.0 the top's slow view was compared with flat timing of both levels on the
 same port paths (``make port-arcs`` in the release clone at b9dde36), with no
 driving cell, ideal input slews, 10 fF loads, the 5% derates and no clock
 uncertainty on both sides. The two agreed within 8 ps. ``make signoff`` does
-not include this comparison, and it was not run on release 1.2's layout, so
-the table gives release 1.0's paths and is not a measurement of the views
-handed off now.
+not include this comparison, and it was not run on the layouts of release 1.2
+or 1.3, so the table gives release 1.0's paths and is not a measurement of the
+views handed off now.
 
 .. list-table:: Release 1.0's slow view of the top against flat timing (ns;
    difference is flat minus view)
@@ -298,12 +343,12 @@ pins cover.
      - 71
      - 193.52 to 280.24
 
-The east-edge pins and the pins of ``scan_in[15:0]`` and ``scan_out[15:0]``
-are where release 1.1 has them. Of the other west-edge pins, 565 of the 568
-baseband pins and all 95 of the register, clock, reset and test group are at
-a new place or layer. The groups keep their order along the west edge, and a
-baseband group's span has moved by up to 182 um (``bb_rx1_*``). The chip must
-take the positions from release 1.2's abstract.
+Every signal pin is where release 1.2 has it, on the same layer. The
+east-edge pins and the pins of ``scan_in[15:0]`` and ``scan_out[15:0]`` are
+also where release 1.1 has them. Release 1.2 had moved 660 of the other
+west-edge pins, every one within its group, so a chip that is wired to release
+1.2 keeps its wiring, and one that is wired to release 1.1 must take the
+positions from release 1.3's abstract.
 
 Each link port on the east edge stands level with the partition pin that it
 serves, so a link's ports lie within its partition's span. The clock pins are
@@ -392,7 +437,7 @@ the block's ports see the edge at that mean. ``clk_reg`` is asynchronous to
 ``clk_core`` and needs no balance against it.
 
 .. list-table:: Insertion delay in ``func`` (``make clock-tree-check`` in
-   release 1.2's run at 8646a86, means from that run's sign-off timing)
+   release 1.3's run at 44cfa18, means from that run's sign-off timing)
    :header-rows: 1
 
    * - Clock
@@ -402,34 +447,34 @@ the block's ports see the edge at that mean. ``clk_reg`` is asynchronous to
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 2.641
-     - 2.507 to 3.072
-     - 0.565
+     - 2.476
+     - 2.260 to 2.747
+     - 0.487
    * - ``clk_core``
      - typical
-     - 1.653
-     - 1.567 to 1.915
-     - 0.347
+     - 1.564
+     - 1.421 to 1.734
+     - 0.313
    * - ``clk_core``
      - fast
-     - 1.087
-     - 1.026 to 1.251
-     - 0.224
+     - 1.040
+     - 0.933 to 1.153
+     - 0.220
    * - ``clk_reg``
      - slow
-     - 2.352
-     - 2.483 to 2.493
-     - 0.011
-   * - ``clk_reg``
-     - typical
-     - 1.479
-     - 1.562 to 1.569
+     - 1.736
+     - 1.836 to 1.844
      - 0.008
    * - ``clk_reg``
-     - fast
-     - 1.005
-     - 1.061 to 1.067
+     - typical
+     - 1.094
+     - 1.157 to 1.163
      - 0.006
+   * - ``clk_reg``
+     - fast
+     - 0.744
+     - 0.787 to 0.792
+     - 0.005
 
 The mean is taken without derate, as the constraints take it. The latest
 arrivals carry the 5% late derate and cover the 29,609 ``clk_core`` registers
@@ -440,7 +485,7 @@ In ``shift`` the five groups take ``clk_test`` through a shared delay line, one
 step apart.
 
 .. list-table:: Arrival of ``clk_test`` at the registers in ``shift``, least to
-   most (``make stagger-check`` in release 1.2's run)
+   most (``make stagger-check`` in release 1.3's run)
    :header-rows: 1
 
    * - Group
@@ -450,33 +495,33 @@ step apart.
      - Fast (ns)
    * - link 0
      - 0
-     - 1.899 to 2.367
-     - 1.178 to 1.475
-     - 0.775 to 0.991
+     - 1.974 to 2.456
+     - 1.232 to 1.531
+     - 0.811 to 1.016
    * - link 1
      - 1
-     - 9.796 to 11.108
-     - 6.152 to 6.986
-     - 4.179 to 4.766
+     - 9.846 to 11.171
+     - 6.194 to 7.029
+     - 4.208 to 4.785
    * - top
      - 2
-     - 18.327 to 20.741
-     - 11.517 to 13.048
-     - 7.846 to 8.923
+     - 18.121 to 20.410
+     - 11.390 to 12.849
+     - 7.782 to 8.771
    * - link 2
      - 3
-     - 26.517 to 29.648
-     - 16.651 to 18.633
-     - 11.338 to 12.715
+     - 26.457 to 29.586
+     - 16.625 to 18.600
+     - 11.329 to 12.690
    * - link 3
      - 4
-     - 34.816 to 38.840
-     - 21.876 to 24.424
-     - 14.910 to 16.678
+     - 34.787 to 38.816
+     - 21.866 to 24.411
+     - 14.911 to 16.667
 
-The mean over the top group's registers is 19.464 ns (slow), 12.238 ns
-(typical) and 8.341 ns (fast). The smallest step between neighbouring groups is
-7.436 ns, 4.681 ns and 3.190 ns at these corners, against a floor of 3 ns.
+The mean over the top group's registers is 19.285 ns (slow), 12.138 ns
+(typical) and 8.284 ns (fast). The smallest step between neighbouring groups is
+7.396 ns, 4.667 ns and 3.194 ns at these corners, against a floor of 3 ns.
 
 Resets
 ------
@@ -511,14 +556,21 @@ and word 0 of the first basic frame is at ``link<l>_tx_data`` after edge 9,
 then every 32 cycles. The register side sees the core's release about 3
 ``clk_reg`` cycles late, and a request in that window is answered with
 ``reg_err``. No port accepts a transfer while the logic behind it is in reset.
-In release 1.2's run ``make reset-sim`` found no control output unknown in
+In release 1.3's run ``make reset-sim`` found no control output unknown in
 844 samples after release, on the RTL and on the final netlists.
 
 Inside the block, an assertion reaches the synchronizers, and in the test modes
 every flop, within 8.0 ns of the pin. There is no removal check. In
-``capture`` and ``shift`` ``test_mode`` bypasses the synchronizers, so the
-tester changes a reset only while the clocks are stopped, and both resets are
-held high in shift.
+``capture`` and ``shift`` ``test_mode`` bypasses the synchronizers. In
+``capture`` the tester therefore asserts and releases a reset only while
+``clk_core`` and ``clk_reg`` are stopped low, and runs both clocks for the
+minimum length in between. A register request that is present at the first
+rising ``clk_reg`` edge after the release of ``rst_reg_n`` is then taken at
+that edge, two edges earlier than in ``func``. Both resets are held high in
+shift. In release 1.3's run the testbench run ``test=capture_reset`` of
+``make sim`` passed on the RTL. The first access after a register reset was
+acknowledged 6 ``clk_reg`` edges after the release in ``capture`` and 8 in
+``func``.
 
 Test
 ----
@@ -616,8 +668,8 @@ that it is counted from. The delay line grows by 2.1 to 2.4 times from the fast
 to the slow corner, so no single drive time serves all groups. The functional
 clock of the top's last chain (``scan_in[19]``) is ``clk_reg``, and of every
 other chain ``clk_core``. The chain lengths are those of the chain-order files
-(``LEVEL_chain_order.txt`` in the hand-off of release 1.2's run). The longest
-chain takes 1,813 shifts, 72.52 us at 25 MHz. In release 1.2's run ``make
+(``LEVEL_chain_order.txt`` in the hand-off of release 1.3's run). The longest
+chain takes 1,813 shifts, 72.52 us at 25 MHz. In release 1.3's run ``make
 scan-sim`` shifted 15 loads through all 20 chains of the top's final netlist
 in five cases: slow and fast delays with and without the 5% derates, and the
 fast corner with the clock network's delays 5% late and all others 5% early.
@@ -629,7 +681,10 @@ Port budgets
 ------------
 
 Each input is timed with ``sg13g2_buf_4`` as its driver and each output with
-a load of 10 fF. A budget is the chip's share of the period, counted from the
+a load of 10 fF. The top's ``sg13g2_buf_2`` output buffers are sized for that
+load, so a larger load on the chip's side costs more delay than it did in
+release 1.2 (Hand-off views) and must be timed with the block's timing models.
+A budget is the chip's share of the period, counted from the
 mean clock arrival at the top's registers. The input maximum is the latest
 time at which an input may change, and the output maximum is the time that the
 chip's wires, its flop's setup and its clock uncertainty may take after the
@@ -686,15 +741,15 @@ outside shift and are timed only so that no path is left unconstrained.
 
 In ``shift`` the budgets count from the mean arrival of ``clk_test`` at the
 top group's registers. The scan ports' budgets are the tester's times less a
-slow-corner mean of 19.2 ns, 0.3 ns inside the tester's window of 2 ns. The
+slow-corner mean of 19.3 ns, 0.3 ns inside the tester's window of 2 ns. The
 ``shift`` constraints time each corner with the tester's times less that
-corner's own mean, widened where needed to hold the budget. In release 1.2's
-run the slow corner's mean is 19.464 ns, so each scan budget lies 0.04 ns
-inside the window timed at that corner at one end and 0.56 ns at the other.
+corner's own mean, widened where needed to hold the budget. In release 1.3's
+run the slow corner's mean is 19.285 ns, so each scan budget lies 0.285 ns
+inside the window timed at that corner at one end and 0.315 ns at the other.
 The functional ports are held steady and take the top group's windows.
 
 .. list-table:: ``shift`` (``clk_test``, 40 ns; last column from the
-   ``slow_1p08V_125C`` constraints of release 1.2's run)
+   ``slow_1p08V_125C`` constraints of release 1.3's run)
    :header-rows: 1
 
    * - Ports
@@ -702,29 +757,29 @@ The functional ports are held steady and take the top group's windows.
      - Output (ns)
      - Timed at slow (ns)
    * - ``scan_in[7:0]``, ``scan_in[19:16]``
-     - 10.1 to 11.5
+     - 10.0 to 11.4
      -
-     - 9.54 to 11.54
+     - 9.72 to 11.72
    * - ``scan_in[15:8]``
-     - 26.1 to 27.5
+     - 26.0 to 27.4
      -
-     - 25.54 to 27.54
+     - 25.72 to 27.72
    * - ``scan_out[7:0]``
      -
-     - 28.5 to 29.9
-     - 28.46 to 30.46
+     - 28.6 to 30.0
+     - 28.28 to 30.28
    * - ``scan_out[19:16]``
      -
-     - 23.5 to 24.9
-     - 23.46 to 25.46
+     - 23.6 to 25.0
+     - 23.28 to 25.28
    * - ``scan_out[11:8]``
      -
-     - 14.5 to 15.9
-     - 14.46 to 16.46
+     - 14.6 to 16.0
+     - 14.28 to 16.28
    * - ``scan_out[15:12]``
      -
-     - 10.5 to 11.9
-     - 10.46 to 12.46
+     - 10.6 to 12.0
+     - 10.28 to 12.28
    * - ``bb_*``, ``link*``, ``reg_*``
      - 8.5 to 22.0
      - 13.0 to 26.5
@@ -736,11 +791,11 @@ Power and static drop
 Power is reported at ``typ_1p20V_25C`` from the activity of the testbench runs
 ``test=workload`` (full traffic on the four links) and ``test=shift`` (the
 chains shifting at 25 MHz). The activity comes from simulation without cell
-delays, so glitch power is left out. The top counts each partition at the power
-of the partition run. ``capture`` has no figure.
+delays, so glitch power is left out. The top counts each partition at the
+figure of a partition run. ``capture`` has no figure.
 
-.. list-table:: Power (``power`` check of the sign-off, release 1.2's run at
-   8646a86)
+.. list-table:: Power (``power`` check of the sign-off, release 1.3's run at
+   44cfa18)
    :header-rows: 1
 
    * - Level
@@ -748,17 +803,22 @@ of the partition run. ``capture`` has no figure.
      - ``shift`` (mW)
      - Run
    * - ``iqf_link``, one copy
-     - 31.91
-     - 10.885
+     - 31.69
+     - 11.17
      - ``make signoff``, ``make signoff-shift``
    * - ``iqf_top`` with the four partitions
-     - 144.09
-     - 55.40
-     - ``make signoff``, ``make signoff-shift``, each partition at its own
-       run's figure
+     - 142.77
+     - 56.42
+     - ``make signoff`` with each partition at 31.69 mW, ``make
+       signoff-shift`` with each partition at 11.172 mW
 
-At 1.2 V the block draws 120 mA in ``func`` and 46 mA in ``shift``, 150 mA and
-58 mA at 1.25 times the load.
+The release run's top counted each partition in shift at release 1.2's
+10.885 mW and gave 55.27 mW. Its configuration now holds the partition's own
+11.172 mW, which ``make signoff-shift`` compares with the partition's run, and
+the top's shift configuration was run again on the release's layout
+(``runs/release_1_3.rst``), which gave the 56.42 mW above and the shift drop
+below. At 1.2 V the block draws 119 mA in ``func`` and 47 mA in ``shift``,
+149 mA and 59 mA at 1.25 times the load.
 
 The static drop of a rail may reach 2% at 1.25 times the larger load, which is
 ``func``. The top and the partition each have 0.8% at the measured load, which
@@ -768,7 +828,8 @@ scales with the load, and the figures at 1.25 times the load are those
 measured, multiplied by 1.25.
 
 .. list-table:: Static drop, percent of 1.2 V (sign-off ``ir`` and
-   ``make signoff-shift`` in release 1.2's run)
+   ``make signoff-shift`` in release 1.3's run, the top's ``shift`` row from
+   its shift configuration run again with 11.172 mW a partition)
    :header-rows: 1
 
    * - Level
@@ -779,15 +840,15 @@ measured, multiplied by 1.25.
      - Allowance at 1.25 times
    * - ``iqf_top``
      - ``func``
-     - 0.48
-     - 0.72
-     - 0.91
+     - 0.47
+     - 0.69
+     - 0.87
      - 1.0
    * - ``iqf_link``
      - ``func``
-     - 0.10
+     - 0.15
      - 0.04
-     - 0.13
+     - 0.19
      - 1.0
    * - ``iqf_top``
      - ``shift``
@@ -797,16 +858,17 @@ measured, multiplied by 1.25.
      - 1.0
    * - ``iqf_link``
      - ``shift``
+     - 0.03
      - 0.02
-     - 0.02
-     - 0.02
+     - 0.03
      - 1.0
 
 From a tap to a cell in a partition the drop is at most the sum of both
-levels, 0.58% on ``VDD`` and 0.77% on ``VSS`` in ``func``, or 0.72% and 0.96%
-(11.5 mV) of the 2% at 1.25 times the load. The worst points of the top in
-``func`` lie in the strip about 2,320 um from the south edge, just south of the
-register and clock pins on the west edge. The maps are in the hand-off.
+levels, 0.62% on ``VDD`` and 0.74% on ``VSS`` in ``func``, or 0.77% and 0.92%
+(11.1 mV) of the 2% at 1.25 times the load. The worst points of the top in
+``func`` lie in the strip 2,317 to 2,419 um from the south edge, beside the
+register and clock pins on the west edge and just south of them. The maps are
+in the hand-off.
 
 Not checked at block level
 --------------------------
@@ -822,8 +884,14 @@ Not checked at block level
        decap cells)
      - draw fill over the block and check density on the chip's GDS
    * - the kit's stricter antenna deck
-     - run on the top's GDS by ``make antenna-strict``, which reads each
-       gate's own ratio and counts no diode that only a higher metal joins
+     - run by ``make antenna-strict`` on the top's GDS with the partitions'
+       layouts in it, so a net that crosses into a partition is judged whole.
+       The deck reads each gate's own ratio and counts no diode that only a
+       higher metal joins. The top places no diode beside the partitions'
+       inputs, and its router and antenna repair take the gate area behind
+       each partition input and the diffusion of each partition output from
+       the partition's abstract. In release 1.3's run the deck found no marker
+       over 31 rules
      - run the kit's deck on the chip's GDS, with the antenna data of the
        block's pins in the abstract given to the chip's router
    * - DRC across the partition boundary
@@ -832,8 +900,8 @@ Not checked at block level
      - the chip's DRC on the merged GDS covers the block whole
    * - stagger with the derate of the shared delay line
      - steps are measured with that derate taken out, as for a common clock
-       path. With it left in, the fast corner's steps are 2.20 to 3.19 ns
-       in release 1.2's run
+       path. With it left in, the fast corner's steps are 2.22 to 3.19 ns
+       in release 1.3's run
      - time shift with the shared line as a common path
    * - the mixed derate case in the shift simulation
      - the chains are simulated with every delay late at slow, every delay
@@ -847,16 +915,17 @@ Not checked at block level
        at 0 and the timer would take the gates as closed
      - apply the same setting, which the ``shift`` constraints carry
    * - power of the partitions inside the top
-     - taken from the partition runs
+     - taken from the partition runs, in ``shift`` from release 1.2's
+       partition run (Power and static drop)
      - treat the top's figures as estimates
    * - flat against hierarchical timing
      - the top is signed off on the partition's timing views, which may be up
        to 0.02 ns optimistic against flat timing (``make flat-hierarchy``
        compares ``func`` at slow, typical and fast, and ``capture`` and
        ``shift`` at slow and fast). The resets' latency-free assertion bound
-       into the partitions in ``capture`` and ``shift`` is read 0.97 to
-       1.21 ns optimistic through the views at the slow corner in release
-       1.2's run, and is bounded by flat timing instead
+       into the partitions in ``capture`` and ``shift`` is read 1.25 to
+       1.31 ns optimistic through the views at the slow corner in release
+       1.3's run, and is bounded by flat timing instead
      - keep 0.02 ns of margin on paths that the chip times through the
        block's own views, and time a latency-free bound into the block with
        flat timing or without the block's clock insertion
