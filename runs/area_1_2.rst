@@ -223,8 +223,8 @@ direction and the tracks it lacks, summed over that direction's layers. It
 names no layer (``on Layer -``). In this kit the vertical edges are Metal2,
 Metal4 and TopMetal1, and the horizontal ones Metal3, Metal5 and TopMetal2.
 The report holds the stage's last route, since its 14,005 tracks are those of
-the last ``GRT-9010`` line of ``global_route.log``, ``9132 gcell edges exceed
-the adjusted capacity by 14005 tracks``, which counts each layer's edge apart.
+the last overflow summary of ``global_route.log``, 9,132 gcell edges over the
+adjusted capacity by 14,005 tracks, which counts each layer's edge apart.
 Release 1.1's top, release 1.0's layout, ended with 7,594 edges and 12,506
 tracks.
 

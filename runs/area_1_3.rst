@@ -43,8 +43,8 @@ F is one layout.
 Attempt A. Repair gave each tied SRAM pin a tie cell of its own (1,015 ties,
 7,366 um2). Sharing a tie among up to eight neighbouring pins of one macro
 and level, within 30 um, took 840 of them out. The shared nets are kept whole
-by the later repairs, which would otherwise split them again (RSZ-9918 names
-them). Hold before routing went to a margin of 0.03 ns, and the new post-route
+by the later repairs, which would otherwise split them again (the repair's
+log names them). Hold before routing went to a margin of 0.03 ns, and the new post-route
 stage took it to 0.05 ns on the routed wires. The hold cells only fell from
 27,700 to 25,627 um2, because 913 of them padded partition inputs that the
 minimum budget of 0 left at the edge of hold.
@@ -63,7 +63,7 @@ repair placed none in their stead.
               power_mw=31.686
    top        setup_slack_ns=0.78308 hold_slack_ns=0.042068
 
-Attempts C and D. ``repair_routed_timing -recover`` gave 11,300 um2 at the top
+Attempts C and D. Area recovery in the post-route repair gave 11,300 um2 at the top
 by making 1,593 cells smaller, and the flow read its setup as +0.425 ns. The
 sign-off read -0.653 ns on ``u_reg_port.state[2]`` to
 ``u_reg_port.status_word[31]``, a path of eight long strip wires whose drivers
@@ -83,7 +83,7 @@ recovery after routing was taken out of both levels.
       u_carrier_config.read_entry[0]$_DFF_PN0_/D; 2 of 15563 endpoints miss
 
 Attempt E. The top's hold repair before routing padded ends that met hold
-narrowly "for coupling and variation" (RSZ-9495): 586 cells in the first
+narrowly "for coupling and variation", as its log says: 586 cells in the first
 round on the global routes for 62 failing ends, and 185 more in later rounds.
 A margin just under zero leaves that padding out, and the post-route stage
 then added 142 cells where the routed wires needed them. The top's hold cells
@@ -100,7 +100,7 @@ output port buffers went from ``sg13g2_buf_4`` to ``sg13g2_buf_2``.
 The top's global route
 ----------------------
 
-The last global route of the top (``GRT-9010`` in ``global_route.log``) ends
+The last global route of the top (the overflow summary in ``global_route.log``) ends
 with 5,882 gcell edges over the adjusted capacity by 8,776 tracks, against
 9,132 edges and 14,005 tracks in release 1.2. In both every such edge still
 has free tracks, since the adjustment keeps a share of each layer for the

@@ -14,9 +14,8 @@ report_corners eco routed
 # loses. The stages before it repair hold to a smaller margin, so that buffers go only where the real wires
 # leave a miss.
 set before [cell_census]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $rcx_rules] \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -or_seed $route_seed]
+repair_routed_layout $setup_margin $routed_hold_margin $rcx_rules \
+  [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -or_seed $route_seed]
 report_census_changes eco $before
 join_regions
 set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
