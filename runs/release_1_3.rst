@@ -238,3 +238,13 @@ port budgets are re-derived from its tree (``doc/budgets.rst``): they assume a
 mean ``clk_test`` arrival of 19.3 ns at the slow corner, against 19.285 ns
 measured, and keep 0.285 ns inside the tester's window at one end and
 0.315 ns at the other.
+
+Commits after the release
+-------------------------
+
+- 2ec0df2 sets the top's shift figure of each partition to 11.172 mW and has
+  ``make signoff-shift`` compare it with the partition's run (above).
+- 09a2990 and 0e8bed8 move the router's own post-route repair command from
+  the eco stages into the stage wrapper in ``tools/``, as a proc with the same
+  options. The eco and finish stages, run again on the release's detailed
+  routes, gave final DEFs equal to the release's to the byte at both levels.
