@@ -206,6 +206,7 @@ module iqf_link #(
   iqf_tx_cw u_tx_cw (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .tmr_bf_strobe (tmr_bf_strobe),
     .tmr_x         (tmr_x),
     .tmr_hfn       (tmr_hfn),
@@ -230,7 +231,9 @@ module iqf_link #(
   logic [7:0]  rx_slot_full;
   logic [2:0]  rx_tag_slot;
   logic [17:0] rx_slot_tag;
+  logic        rx_slot_stale;
   logic        rx_slot_free;
+  logic        rx_slot_drop;
   logic        rx_wr_en;
   logic [7:0]  rx_wr_addr;
   logic [31:0] rx_wr_data0;
@@ -270,7 +273,9 @@ module iqf_link #(
     .slot_full     (rx_slot_full),
     .tag_slot      (rx_tag_slot),
     .slot_tag      (rx_slot_tag),
+    .slot_stale    (rx_slot_stale),
     .slot_free     (rx_slot_free),
+    .slot_drop     (rx_slot_drop),
     .sram_wr_en    (rx_wr_en),
     .sram_wr_addr  (rx_wr_addr),
     .sram_wr_data0 (rx_wr_data0),
@@ -313,7 +318,9 @@ module iqf_link #(
     .slot_full        (rx_slot_full),
     .tag_slot         (rx_tag_slot),
     .slot_tag         (rx_slot_tag),
+    .slot_stale       (rx_slot_stale),
     .slot_free        (rx_slot_free),
+    .slot_drop        (rx_slot_drop),
     .sram_rd_en       (rx_rd_en),
     .sram_rd_addr     (rx_rd_addr),
     .sram_rd_data0    (rx_rd_data0),

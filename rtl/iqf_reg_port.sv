@@ -62,15 +62,15 @@ module iqf_reg_port #(
   logic        answer_err;
   logic        start_reg;
 
-  // core reset as seen from the register side; it reads as running during a
-  // register reset, so that the first request after that reset is served
-  iqf_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  logic        core_down;
+  logic [31:0] rdata_q;
+
+  // Core reset as seen from the register side: its assertion clears the two stages at once, and its
+  // release passes them. A register reset leaves them alone.
+  iqf_sync u_core_reset_sync (
     .clk   (clk_reg),
-    .rst_n (reg_rst_n),
-    .d     (rst_n),
+    .rst_n (rst_n),
+    .d     (1'b1),
     .q     (core_running)
   );
 
@@ -92,38 +92,49 @@ module iqf_reg_port #(
     end
   end
 
+  // A core reset that asserts before the acknowledge rises turns the answer into reg_err. Only reg_err
+  // reads core_running in the cycle of the acknowledge, and the data taken then is the core's answer,
+  // which no reset changes; the port shows it only without reg_err. Every other decision waits for
+  // core_down, a register of it that no reset touches, so that it holds the core's state through a
+  // register reset too: a request is passed on only to a core that was running a cycle before.
+  always_ff @(posedge clk_reg) begin
+    core_down <= !core_running;
+  end
+
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      req_flag  <= 1'b0;
-      reg_ack   <= 1'b0;
-      reg_err   <= 1'b0;
-      reg_rdata <= '0;
-    end else if (reg_ack) begin
-      if (!reg_req) begin
-        reg_ack <= 1'b0;
-      end
-    end else if (req_flag) begin
-      if (!core_running) begin
-        req_flag  <= 1'b0;
-        reg_ack   <= 1'b1;
-        reg_err   <= 1'b1;
-        reg_rdata <= '0;
-      end else if (ack_seen) begin
-        req_flag  <= 1'b0;
-        reg_ack   <= 1'b1;
-        reg_err   <= answer_err;
-        reg_rdata <= answer_data;
-      end
-    end else if (start_reg) begin
-      if (!core_running) begin
-        reg_ack   <= 1'b1;
-        reg_err   <= 1'b1;
-        reg_rdata <= '0;
-      end else begin
-        req_flag <= 1'b1;
+      req_flag <= 1'b0;
+      reg_ack  <= 1'b0;
+      reg_err  <= 1'b0;
+      rdata_q  <= '0;
+    end else begin
+      if (reg_ack) begin
+        if (!reg_req) begin
+          reg_ack <= 1'b0;
+        end
+      end else if (req_flag) begin
+        if (ack_seen) begin
+          req_flag <= 1'b0;
+          reg_ack  <= 1'b1;
+          reg_err  <= answer_err || !core_running;
+          rdata_q  <= answer_data;
+        end else if (core_down) begin
+          req_flag <= 1'b0;
+          reg_ack  <= 1'b1;
+          reg_err  <= 1'b1;
+        end
+      end else if (start_reg) begin
+        if (core_down) begin
+          reg_ack <= 1'b1;
+          reg_err <= 1'b1;
+        end else begin
+          req_flag <= 1'b1;
+        end
       end
     end
   end
+
+  assign reg_rdata = reg_err ? '0 : rdata_q;
 
   // core side
 
@@ -245,8 +256,6 @@ module iqf_reg_port #(
       timer_load   <= 1'b0;
       clear_count  <= '0;
       mgmt_write   <= '0;
-      answer_data  <= '0;
-      answer_err   <= 1'b0;
       global_word  <= '0;
       status_word  <= '0;
     end else begin
@@ -303,26 +312,14 @@ module iqf_reg_port #(
 
         CHECK: begin
           if (commit_done) begin
-            state       <= ANSWER;
-            ack_flag    <= 1'b1;
-            answer_err  <= !commit_ok;
-            answer_data <= '0;
+            state    <= ANSWER;
+            ack_flag <= 1'b1;
           end
         end
 
         READ: begin
-          state      <= ANSWER;
-          ack_flag   <= 1'b1;
-          answer_err <= refuse_q;
-          if (refuse_q || core_we) begin
-            answer_data <= '0;
-          end else if (page_global) begin
-            answer_data <= global_word;
-          end else if (is_table) begin
-            answer_data <= field_word;
-          end else begin
-            answer_data <= status_word;
-          end
+          state    <= ANSWER;
+          ack_flag <= 1'b1;
         end
 
         ANSWER: begin
@@ -341,6 +338,27 @@ module iqf_reg_port #(
       if (!reg_running) begin
         state    <= IDLE;
         ack_flag <= 1'b0;
+      end
+    end
+  end
+
+  // The answer has no reset: a core reset leaves it as it is while the register side may be taking
+  // it, and the register side turns an answer that it takes after the core reset asserted into
+  // reg_err. Its load is the acknowledge's, in the same states.
+  always_ff @(posedge clk) begin
+    if (state == CHECK && commit_done) begin
+      answer_err  <= !commit_ok;
+      answer_data <= '0;
+    end else if (state == READ) begin
+      answer_err <= refuse_q;
+      if (refuse_q || core_we) begin
+        answer_data <= '0;
+      end else if (page_global) begin
+        answer_data <= global_word;
+      end else if (is_table) begin
+        answer_data <= field_word;
+      end else begin
+        answer_data <= status_word;
       end
     end
   end

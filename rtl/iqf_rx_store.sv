@@ -13,7 +13,9 @@ module iqf_rx_store (
   output logic [7:0]  slot_full,
   input  logic [2:0]  tag_slot,
   output logic [17:0] slot_tag,
+  output logic        slot_stale,
   input  logic        slot_free,
+  input  logic        slot_drop,
 
   output logic        sram_wr_en,
   output logic [7:0]  sram_wr_addr,
@@ -76,6 +78,22 @@ module iqf_rx_store (
   end
 
   assign slot_tag = tag_q[tag_slot];
+
+  // A receive switch without a frame marks every slot that holds or takes a frame of the old table,
+  // so that the unpacker drops it; a frame accepted after the switch clears its slot's mark.
+  logic [7:0] stale_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_q <= '0;
+    end else if (slot_drop) begin
+      stale_q <= '1;
+    end else if (accept) begin
+      stale_q[write_slot_q] <= 1'b0;
+    end
+  end
+
+  assign slot_stale = stale_q[tag_slot];
 
   // four stages to the SRAM pins, so that a word is written five cycles after the port
   logic [63:0] data_s2_q;
@@ -159,15 +177,16 @@ module iqf_rx_store (
 
 `ifndef SYNTHESIS
   // The SRAM pins are not visible at the top's ports, so the latency is checked here. The check
-  // starts at the first reset, since a random start state may hold a write enable.
+  // starts at a reset, since a random start state may hold a write enable. Shift leaves the state
+  // arbitrary, so it stops when scan_en rises and starts again at the next reset.
   bit reset_seen = 1'b0;
 
-  always @(negedge rst_n) begin
-    reset_seen <= 1'b1;
+  always @(negedge rst_n or posedge scan_en) begin
+    reset_seen <= !scan_en;
   end
 
   property write_latency;
-    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    @(posedge clk) disable iff (!rst_n || !reset_seen || scan_en)
       sram_wr_en |-> {sram_wr_data1, sram_wr_data0} == $past(link_rx_data, 5);
   endproperty
 

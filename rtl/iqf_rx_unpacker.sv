@@ -13,7 +13,9 @@ module iqf_rx_unpacker #(
   input  logic [7:0]                                  slot_full,
   output logic [2:0]                                  tag_slot,
   input  logic [17:0]                                 slot_tag,
+  input  logic                                        slot_stale,
   output logic                                        slot_free,
+  output logic                                        slot_drop,
 
   output logic                                        sram_rd_en,
   output logic [7:0]                                  sram_rd_addr,
@@ -127,8 +129,11 @@ module iqf_rx_unpacker #(
     assign cfg_den[c] = cfg_rx_table[c*EB+37 +: 17];
   end
 
-  // a link without sync follows the transmit switch at once
-  assign outside_switch = pending_q && tx_switch && !rx_sync;
+  // A link without sync switches receive at once: at the transmit switch, or when it loses sync while
+  // its switch is armed. Every slot that it stored before is dropped then (slot_drop and the banks'
+  // discard marks), since those frames were sent with the old table.
+  assign outside_switch = pending_q && !rx_sync && (tx_switch || armed_q);
+  assign slot_drop = outside_switch;
 
   logic rate_clk;
   logic place_clk;
@@ -189,6 +194,7 @@ module iqf_rx_unpacker #(
   logic          tag_next;
   logic          restart;
   logic          discard;
+  logic          drop;
   logic          eval_switch;
   logic          eval_done;
   logic [17:0]   succ_tag;
@@ -238,9 +244,11 @@ module iqf_rx_unpacker #(
 
   assign tag_zero = slot_tag == '0;
   assign tag_next = have_prev_q && slot_tag == succ_tag;
-  assign restart = tag_zero && (waiting_q || !tag_next);
-  assign discard = !tag_zero && (waiting_q || !tag_next);
-  assign eval_switch = start && tag_zero && armed_q && !outside_switch;
+  // a slot stored before a switch without a frame, or taken in its cycle, is dropped whatever its tag
+  assign drop = slot_stale || outside_switch;
+  assign restart = tag_zero && (waiting_q || !tag_next) && !drop;
+  assign discard = (!tag_zero && (waiting_q || !tag_next)) || drop;
+  assign eval_switch = start && tag_zero && armed_q && !drop;
   assign rate_load = eval_switch || outside_switch;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -319,12 +327,21 @@ module iqf_rx_unpacker #(
         walk_carrier_q <= walk_carrier_q + 1'b1;
       end
 
-      if (start && discard) begin
+      if (outside_switch || (start && discard)) begin
         waiting_q <= 1'b1;
       end else if (start && restart) begin
         waiting_q <= 1'b0;
-      end else if (outside_switch) begin
-        waiting_q <= 1'b1;
+      end
+
+      // The slots in both banks were taken before a switch without a frame: the lookup passes them
+      // as discarded, and the carriers that it has already passed on keep their old entries.
+      if (outside_switch) begin
+        for (int b = 0; b < 2; b++) begin
+          if (!(start && eval_bank_q == 1'(b))) begin
+            bank_discard_q[b] <= 1'b1;
+            bank_switch_q[b] <= 1'b0;
+          end
+        end
       end
 
       div_valid_q <= {div_valid_q[3:0], walking_q};

@@ -1,6 +1,9 @@
 module iqf_tx_cw (
   input  logic        clk,
   input  logic        rst_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        scan_en,        // read only by the simulation checks
+  // verilator lint_on UNUSEDSIGNAL
 
   input  logic        tmr_bf_strobe,
   input  logic [7:0]  tmr_x,
@@ -91,18 +94,19 @@ module iqf_tx_cw (
   end
 
 `ifndef SYNTHESIS
-  // the checks start at the first reset, since a random start state may hold anything
+  // The checks start at a reset, since a random start state may hold anything. Shift leaves the
+  // state arbitrary, so they stop when scan_en rises and start again at the next reset.
   bit reset_seen = 1'b0;
 
-  always @(negedge rst_n) begin
-    reset_seen <= 1'b1;
+  always @(negedge rst_n or posedge scan_en) begin
+    reset_seen <= !scan_en;
   end
 
   // a payload word that reached the FIFO after its slot would sit at the
   // head behind its own time; the head is never such a word, so the FIFO
   // never runs dry when a tagged word is due
   // verilator lint_off SYNCASYNCNET
-  word_on_time : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  word_on_time : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_en)
     run && word_valid && (due == 5'd0 || (due >= 5'd2 && word_parity == due_parity))
       |-> word_parity == due_parity && (due == 5'd0 || word_index >= due))
     else $error("payload word %0d reached the word FIFO after its slot", word_index);

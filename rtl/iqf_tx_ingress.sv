@@ -60,10 +60,11 @@ module iqf_tx_ingress #(
   logic [7:0]              beat_addr;
   logic [63:0]             beat_data;
 
-  // carrier view of the active table
+  // carrier view of the active table: a carrier with num = 0 is never read, so its beats are
+  // discarded as those of a disabled carrier are, and never wait for ring space
   always_comb begin
     for (int c = 0; c < NUM_CARRIERS; c++) begin
-      enabled[c] = active_table[c*EB];
+      enabled[c] = active_table[c*EB] && active_table[c*EB+17 +: 20] != '0;
     end
   end
 

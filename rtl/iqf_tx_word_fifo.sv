@@ -113,11 +113,12 @@ module iqf_tx_word_fifo #(
   assign head_valid = count != '0;
 
 `ifndef SYNTHESIS
-  // the checks start at the first reset, since a random start state may hold anything
+  // The checks start at a reset, since a random start state may hold anything. Shift leaves the
+  // state arbitrary, so they stop when scan_en rises and start again at the next reset.
   bit reset_seen = 1'b0;
 
-  always @(negedge rst_n) begin
-    reset_seen <= 1'b1;
+  always @(negedge rst_n or posedge scan_en) begin
+    reset_seen <= !scan_en;
   end
 
   initial begin
@@ -125,7 +126,7 @@ module iqf_tx_word_fifo #(
   end
 
   // verilator lint_off SYNCASYNCNET
-  overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_en)
     32'(count) + 32'(push0) + 32'(push1) - 32'(pop) <= DEPTH)
     else $error("word FIFO overflow");
   // verilator lint_on SYNCASYNCNET

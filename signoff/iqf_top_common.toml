@@ -110,9 +110,9 @@ reason = "request and acknowledge levels of the four-phase handshake"
 scheme = "reset"
 from = ["u_core_reset_sync.stage2", "u_reg_reset_sync.stage2"]
 modes = ["func"]
-reason = "each domain's synchronized reset, seen by the other through a synchronizer that passes assertion and release"
+reason = "each domain's synchronized reset, seen by the other through two stages: the core reset clears the register side's stages at once and its release passes them; the register reset passes the core side's two stages as data, assertion and release alike"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.answer_data", "u_reg_port.answer_err"]
-reason = "held while the request or acknowledge that loads them passes its synchronizer"
+reason = "held while the request or acknowledge that loads them passes its synchronizer; none has a reset, so a core reset leaves the answer as it is while the register side takes it, and an answer taken after the core reset asserted goes out as reg_err"
