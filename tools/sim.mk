@@ -36,6 +36,38 @@ $(BUILD)/sim/capture_reset.pass: $(BUILD)/sim/inputs.stamp $(BUILD)/sim/files.f
 	tail -1 $(BUILD)/sim/capture_reset.log | grep -qx 'BENCH PASS' || { tail -20 $(BUILD)/sim/capture_reset.log; exit 1; }
 	echo "$(POPPY_VERSION) capture_reset: BENCH PASS" > $@
 
-.PHONY: sim
-sim: $(foreach run,$(SIM_RUNS) capture_reset,$(BUILD)/sim/$(run).pass)
-	@echo "simulator: $(words $(SIM_RUNS) capture_reset) runs passed"
+# the repair runs, a bench of their own beside the locked one, at the RTL's NUM_CARRIERS and at 12
+# from a scratch copy of the RTL
+REPAIR_RUNS := sync_loss_commit zero_num_carrier reset_answer shift_assertions
+REPAIR_PASSES := $(foreach run,$(REPAIR_RUNS),$(BUILD)/sim/repair_$(run).pass $(BUILD)/sim/repair_$(run)_12.pass)
+SIM_RTL_12 := $(BUILD)/sim/carriers_12
+
+$(SIM_RTL_12)/files.f: $(BUILD)/sim/files.f
+	rm -rf $(SIM_RTL_12)
+	mkdir -p $(SIM_RTL_12)
+	cp -r rtl $(SIM_RTL_12)/rtl
+	sed -i 's/\(NUM_CARRIERS *= *\)[0-9]*/\112/' $(SIM_RTL_12)/rtl/iqf_pkg.sv
+	grep -q 'NUM_CARRIERS = 12;' $(SIM_RTL_12)/rtl/iqf_pkg.sv
+	sed 's|^rtl/|$(SIM_RTL_12)/rtl/|' $< > $@
+
+# $(call repair_run,NAME,FILES,TEST,CACHE) runs one test of the repair bench into $(BUILD)/sim/repair_NAME.log
+define repair_run
+	$(POPPY) sim -f $(2) $(BENCH)/tb/iqf_tb_repairs.sv $(addprefix -v ,$(SIM_MODELS)) +define+FUNCTIONAL \
+	  -nospecify --top iqf_tb_repairs --threads 2 --cache $(4) +test=$(3) \
+	  +period_ns=$(SIM_PERIOD) > $(BUILD)/sim/repair_$(1).log 2>&1 || { tail -20 $(BUILD)/sim/repair_$(1).log; exit 1; }
+	tail -1 $(BUILD)/sim/repair_$(1).log | grep -qx 'BENCH PASS' || { tail -20 $(BUILD)/sim/repair_$(1).log; exit 1; }
+	echo "$(POPPY_VERSION) repair_$(1): BENCH PASS" > $@
+endef
+
+$(REPAIR_RUNS:%=$(BUILD)/sim/repair_%.pass): $(BUILD)/sim/repair_%.pass: $(BUILD)/sim/inputs.stamp $(BUILD)/sim/files.f
+	$(call repair_run,$*,$(BUILD)/sim/files.f,$*,$(BUILD)/sim/cache)
+
+$(REPAIR_RUNS:%=$(BUILD)/sim/repair_%_12.pass): $(BUILD)/sim/repair_%_12.pass: $(BUILD)/sim/inputs.stamp $(SIM_RTL_12)/files.f
+	$(call repair_run,$*_12,$(SIM_RTL_12)/files.f,$*,$(SIM_RTL_12)/cache)
+
+.PHONY: sim repair-sim
+repair-sim: $(REPAIR_PASSES)
+	@cat $^
+
+sim: $(foreach run,$(SIM_RUNS) capture_reset,$(BUILD)/sim/$(run).pass) $(REPAIR_PASSES)
+	@echo "simulator: $(words $(SIM_RUNS) capture_reset $(REPAIR_PASSES)) runs passed"
