@@ -8,10 +8,12 @@ the latency of the partition's timing view, so that mean equals the mean at
 the top's registers, and a budget is the top's share of the cycle measured from
 the same edge.
 
-Every port of the partition has a buffer of its own (``sg13g2_buf_4``) at the
-band's edge beside its pin. The top's shift gate in front of an input therefore
-sees 3.5 fF, and the partition's wires from its pins to its logic stay inside
-its own timing.
+Every port of the partition but ``clk`` and ``test_mode`` has a buffer of its
+own at the band's edge beside its pin: ``sg13g2_buf_1`` at the inputs,
+``sg13g2_buf_4`` at the outputs and at ``bb_tx_tdest`` and ``bb_tx_tvalid``,
+which carry the ready path. The top's shift gate in front of an input therefore
+sees 2.1 fF, or 3.5 fF at ``bb_tx_tdest`` and ``bb_tx_tvalid`` (slow corner), and
+the partition's wires from its pins to its logic stay inside its own timing.
 
 The top's shares are estimated on the placed floorplan at the slow corner. A
 flop of the top gives its output 0.4 ns after its clock, or 0.9 ns where the

@@ -553,8 +553,8 @@ The two resets can be asserted and released in any order.
 Edge 0 is the first rising ``clk_core`` edge at which ``rst_core_n`` is high.
 The core logic leaves reset at edge 2, the timer's first strobe follows edge 3,
 and word 0 of the first basic frame is at ``link<l>_tx_data`` after edge 9,
-then every 32 cycles. The register side sees the core's release about 3
-``clk_reg`` cycles late, and a request in that window is answered with
+then every 32 cycles. A request that the register port takes less than 4
+``clk_reg`` cycles after ``rst_core_n`` rises may still be answered with
 ``reg_err``. No port accepts a transfer while the logic behind it is in reset.
 In release 1.3's run ``make reset-sim`` found no control output unknown in
 844 samples after release, on the RTL and on the final netlists.

@@ -202,10 +202,11 @@ AXI4-Stream rules
 -----------------
 
 A beat moves in a cycle where ``tvalid`` and ``tready`` are both high. A source
-never withdraws a valid beat. On TX the framer accepts beats for inactive
-carriers at once and discards them. On RX the framer keeps a beat valid until
-it is taken, and the order of beats of one carrier is the sample order. The
-order of beats between carriers is free. ``bb_rx<l>_tlast`` is not provided.
+never withdraws a valid beat. On TX the framer accepts and discards the beats
+of inactive carriers, which are disabled in the active TX table or enabled with
+``num = 0``. On RX the framer keeps a beat valid until it is taken, and the
+order of beats of one carrier is the sample order. The order of beats between
+carriers is free. ``bb_rx<l>_tlast`` is not provided.
 
 Partition ports
 ---------------
@@ -308,7 +309,8 @@ Registers
 ``reg_addr`` is a word address. Link ``l`` occupies ``0x100 x (l + 1)`` to
 ``0x100 x (l + 1) + 0xFF``. Addresses not listed, fields of carriers at or
 above ``NUM_CARRIERS``, and writes to read-only registers are refused with
-``reg_err`` and change nothing. Reads of refused addresses return zero.
+``reg_err`` and change nothing. ``reg_rdata`` is zero in every answer with
+``reg_err``.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +359,8 @@ above ``NUM_CARRIERS``, and writes to read-only registers are refused with
    * - link + ``0x81``
      - RTD
      - R
-     - ``[19:0]`` last round-trip delay in ``clk_core`` cycles, ``[31]`` valid;
-       from release 1.1 a loss of hyperframe sync clears valid and leaves
-       ``[19:0]`` at the last measurement (see Round-trip delay)
+     - ``[19:0]`` last round-trip delay in ``clk_core`` cycles, ``[31]`` valid
+       (see Round-trip delay)
    * - link + ``0x82``
      - TX_UNDERRUN
      - RW
@@ -402,15 +403,13 @@ the first. Only the hyperframe difference modulo 128 enters the product, which
 is all that 20 bits can hold. A TIMER load breaks the measurement of the
 hyperframes in flight at that moment, and the valid bit stays set.
 
-Valid bit from release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Valid bit
+~~~~~~~~~
 
-Release 1.0 kept the valid bit, and the last delay, through a loss of
-hyperframe sync, so that after a change of fiber path software read the old
-delay marked valid until the next hyperframe arrived in sync. From release 1.1:
+The valid bit follows the receive side's hyperframe sync:
 
-- The valid bit clears when the link's receive side leaves hyperframe sync, on
-  the same event that counts RX_SYNC_LOSS (the ``stat_rx_sync_loss`` pulse of
+- It clears when the link's receive side leaves hyperframe sync, on the same
+  event that counts RX_SYNC_LOSS (the ``stat_rx_sync_loss`` pulse of
   the sync state machine). It reads 0 in every register read whose status word
   is taken in the cycle after that pulse or later.
 - It stays clear while the link is out of sync (HUNT and VERIFY), since no
@@ -419,7 +418,7 @@ delay marked valid until the next hyperframe arrived in sync. From release 1.1:
   measured at that hyperframe, exactly as the first hyperframe after reset does.
 - While the valid bit is clear, ``[19:0]`` keeps the last delay measured before
   the loss (zero if none was measured since reset). Software must not use it.
-- A core reset clears both, in sync or not, as before.
+- A core reset clears both, in sync or not.
 - The other links' RTD registers are not affected.
 
 Requests that meet lists a loss of sync and a hyperframe event in one cycle.
@@ -432,13 +431,15 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - table write or commit while the link's commit is pending
+   * - table write or any COMMIT write while the link's commit is pending
      - refused with ``reg_err``, nothing changes
    * - commit of a table that breaks a rule
      - refused with ``reg_err``, pending stays clear
    * - TX beat for a full ring of an active carrier
      - waits with ``tready`` low until the scheduler frees two samples, at
-       most one basic frame
+       most ``ceil(2 den / num)`` basic frames. At the top's port this beat
+       and the next wait in the baseband slice, and the beat after them waits
+       with ``tready`` low
    * - TX beat for an inactive carrier or a ``tdest`` at or above
        ``NUM_CARRIERS``
      - accepted and discarded
@@ -447,16 +448,19 @@ Requests that meet
    * - RX slot read while written
      - cannot happen: a busy slot is never written, and the frame is dropped
        and counted instead
-   * - register access while ``rst_core_n`` is asserted (synchronized)
-     - answered at once with ``reg_err``
+   * - register access whose ``reg_ack`` rises after ``rst_core_n`` is
+       asserted
+     - ends with ``reg_err``. An access acknowledged before the assertion
+       keeps its answer
    * - register request while ``rst_reg_n`` is asserted
-     - not acknowledged; the host waits for the reset to end
+     - not acknowledged, and the host waits for the reset to end
    * - first register access after either reset ends
-     - served normally
+     - served normally, after a core reset from 4 ``clk_reg`` cycles after its
+       release
    * - counter write in the cycle its event pulses
      - the write wins and the counter reads zero
    * - loss of hyperframe sync and a hyperframe event in one cycle at the
-       RTD unit (release 1.1)
+       RTD unit
      - the loss wins: valid reads 0; ``[19:0]`` takes that hyperframe's
        measurement, which software ignores while valid is 0. The sync state
        machine cannot present both in one cycle: at the unit, a loss comes one

@@ -197,17 +197,27 @@ raster, 3.84 Msps, 1.2288 Mcps (8/25), 1.28 Mcps (1/3) and GSM at 270.833 ksps
 Both directions evaluate ``k(n)`` with an accumulator per carrier. It is
 cleared at ``n = 0`` and holds ``(n x num) mod den`` at frame ``n``. The
 receive side takes ``n`` from the received control word, which carries CYC, so
-that both ends agree.
+that both ends agree. A TIMER load does not clear the accumulators. Transmit
+therefore follows ``k(n)`` of the loaded numbers only from the next ``n = 0``,
+and receive treats the jump in ``n`` as a discontinuity.
 
 Configuration rules
 -------------------
 
-A table is legal when every enabled carrier has ``8 <= width <= 16``,
-``den >= 1``, ``num <= 8 x den`` and ``den`` dividing 115,200; the enabled
-containers appear in carrier order, each starting at or after the end of the
-previous enabled one; the last ends at or before bit 1,920; and the reads of a
-basic frame, the sum of ``ceil(C / 2)`` over enabled carriers, are at most 32.
-The RX beats of a basic frame obey the same bound.
+A table is legal when its enabled entries, taken in carrier order, meet these
+rules:
+
+- ``8 <= width <= 16``, ``den >= 1``, ``num <= 8 x den`` and ``den`` dividing
+  115,200
+- ``pos`` at or after the end of the previous enabled entry, where an entry
+  ends at ``pos + 2WC``
+- ``pos + 2WC`` at most 1,920
+- the reads of a basic frame, the sum of ``ceil(C / 2)`` over enabled entries,
+  at most 32
+
+The RX beats of a basic frame obey the same bound. An enabled entry with
+``num = 0`` is legal. Its container is empty and ends at ``pos``, so its
+``pos`` must still lie between the previous entry's end and 1,920.
 
 The top checks both tables of a link when the commit bit is written. A commit
 of a table that breaks a rule is answered with ``reg_err`` and leaves the active
@@ -227,29 +237,31 @@ Receive switches at the first stored slot with ``n = 0`` after the transmit
 switch. It copies ``cfg_rx_table``, and pulses ``stat_rx_switched``. Receive is
 armed at the transmit switch and not at the commit, because a frame with
 ``n = 0`` sent with the old table can still be in the loop when the commit is
-written. This holds for any loop delay shorter than the stuffing cycle. A link that is out of
-hyperframe sync when transmit switches switches its receive table in the same
-cycle, so a commit finishes on a link that receives nothing. The pending bit
-clears once both directions have switched.
+written. This holds for any loop delay shorter than the stuffing cycle. A link
+that is out of hyperframe sync in the cycle of ``stat_tx_switched`` switches its
+receive table in that cycle, and a link that loses sync before its receive
+switch switches it in its first cycle out of sync. A commit then finishes on a
+link that receives nothing. The pending bit clears once both directions have
+switched.
 
-The scheduler switches ``L + 7`` cycles before the strobe of the ``n = 0``
-frame, where ``L`` is its lead (see below), and ``stat_tx_switched`` pulses
-``L + 1`` cycles before that strobe. A commit that arrives later waits for the
-next cycle. The scheduler takes the number of frame ``n`` from the strobe of
-frame ``n - 1``, so a TIMER load that lands on the strobe of the ``n = 0`` frame
-itself is not seen in time. Receive keeps its residues and ``tuser`` state
-across a switch, so a carrier whose entry changed may send its last sample
-under the old entry and its first under the new one in one beat.
-``stat_rx_switched`` pulses when the unpacker reaches the switch slot. On a
-switch while out of sync the receive table is copied in the transmit switch
-cycle, and the unpacker then waits for the next ``n = 0``.
+The scheduler decides the switch ``L + 7`` cycles before the strobe of the
+``n = 0`` frame, where ``L`` is its lead (see below). A ``cfg_commit`` that
+arrives in that cycle or later waits for the next stuffing cycle. The scheduler
+copies the table and clears the rings ``L + 2`` cycles before that strobe, and
+``stat_tx_switched`` pulses ``L + 1`` cycles before it. The scheduler takes the
+number of frame ``n`` from the strobe of frame ``n - 1``, so a TIMER load that
+lands on the strobe of the ``n = 0`` frame itself is not seen in time. Receive
+keeps its residues and ``tuser`` state across a switch, so a carrier whose entry
+changed may send its last sample under the old entry and its first under the
+new one in one beat. ``stat_rx_switched`` pulses when the unpacker reaches the
+switch slot. On a switch while out of sync, slots stored before the switch are
+dropped or unpacked with the old table, and none is unpacked with the new one.
+The unpacker then waits for the next ``n = 0``.
 
-A COMMIT write with bit 0 clear does nothing. A register reset during the rule
-check abandons the commit.
-
-While a commit is pending, writes to that link's tables and to its commit bit
-are refused with ``reg_err``, so the partition copies a table that cannot
-change under it.
+While a commit is pending, every write to that link's tables and to its COMMIT
+register, bit 0 clear included, is refused with ``reg_err``, so the partition
+copies a table that cannot change under it. Otherwise a COMMIT write with bit 0
+clear does nothing. A register reset during the rule check abandons the commit.
 
 Transmit path
 -------------
@@ -264,19 +276,25 @@ samples at ``NUM_CARRIERS = 8``. Carrier ``c`` owns addresses ``c x R`` to
 ``c x R + R - 1``.
 
 A beat is written at one address in both banks. ``tready`` is high unless the
-beat's carrier is enabled in the active TX table and its ring has fewer than
-two free samples. A beat for a carrier that is not enabled, or whose ``tdest``
-is ``NUM_CARRIERS`` or more, is accepted and discarded. A beat with ``tuser``
-set clears its carrier's ring before it is written, so it becomes the ring's
-first pair. A beat for a full ring waits, holding the port, until the scheduler
-frees room. This bounds the wait to one basic frame of an active carrier.
+beat's carrier is enabled in the active TX table with a nonzero ``num`` and its
+ring has fewer than two free samples. A beat for a carrier that is disabled in
+the active TX table or enabled with ``num = 0``, or whose ``tdest`` is
+``NUM_CARRIERS`` or more, is accepted and discarded. A beat with ``tuser`` set
+clears its carrier's ring before it is written, so it becomes the ring's first
+pair. A beat for a full ring waits, holding the port, until the scheduler frees
+room, which takes at most ``ceil(2 den / num)`` basic frames.
+
+At the top's port ``tready`` is that of the baseband slice, which passes a beat
+to the partition in the next cycle and holds up to two beats that the partition
+has not taken. The port therefore takes two more beats before a waiting beat
+holds it, and a clear acts only on the beats that have reached the partition.
 
 A sample slot is freed one cycle after its read, so a write never meets a read
 of the same address. When a ``tuser`` restart or a table switch clears a ring
 whose reads are in flight, that container still sends what was read, its
-consumption is void, and the carrier's ``tready`` stays low for up to 3 cycles.
-A beat accepted in the cycle of a switch that clears its ring is dropped with
-the ring.
+consumption is void, and a beat for that carrier then waits up to 3 cycles,
+holding the port. A beat that reaches the ring in the cycle of a switch clear
+is dropped with it.
 
 Scheduler
 ~~~~~~~~~
@@ -291,6 +309,11 @@ A carrier's samples for frame ``n`` are taken only if its ring holds all
 ``k(n)`` of them. Otherwise the whole container is sent as zeros, nothing is
 consumed and ``stat_tx_underrun`` pulses. A newly enabled carrier therefore
 starts once its ring holds a frame's samples, which primes it.
+
+The level is taken in the cycle before the carrier's first read request of the
+frame and counts the beats that reached the partition before that cycle. A beat
+that the baseband slice passes on in the next cycle is therefore counted if the
+top's port accepted it at least 3 cycles before that request.
 
 The scheduler works ahead of the frame on a fixed schedule. The lead and the
 word FIFO depth are derived below.
@@ -375,13 +398,10 @@ Round-trip delay
 ~~~~~~~~~~~~~~~~
 
 ``iqf_rtd`` in the top measures each link's round-trip delay at every
-``stat_rx_hf`` and sets its valid bit (:doc:`interface`, Round-trip delay).
-From release 1.1 it also takes the link's ``stat_rx_sync_loss``: the pulse
-clears the valid bit from the next cycle, the first hyperframe in sync after it
-sets the bit again with a new delay, and the delay field keeps its last value
-while the bit is clear. A loss and a hyperframe event in one cycle leave the
-bit clear. Release 1.1 made this change as a functional ECO on release 1.0's
-routed top. From release 1.2 it is part of the RTL.
+``stat_rx_hf`` and sets its valid bit. The link's ``stat_rx_sync_loss`` clears
+the valid bit, and the first hyperframe in sync after it sets the bit again with
+a new delay. The register and its rules are given in :doc:`interface`,
+Round-trip delay.
 
 Store
 ~~~~~
@@ -391,7 +411,8 @@ bank 1, slot ``s`` at addresses ``30s`` to ``30s + 29``. Each slot carries the
 tag ``(CYC, HFN, X)`` of its frame. A payload word is written into SRAM exactly
 ``L_RX = 5`` cycles after it is at ``link_rx_data`` (the write edge ends the
 fifth cycle), within the 6-cycle bound. An assertion in ``iqf_rx_store`` checks
-this on every write, because the SRAM pins are not visible at the top's ports.
+this on every write from a reset until ``scan_en`` rises, because the SRAM pins
+are not visible at the top's ports.
 
 A slot that the unpacker has not finished is never written. When the next slot
 is still busy at word 0 of a frame, the whole basic frame is dropped and
@@ -449,10 +470,14 @@ reset at edge 2. The timer's first strobe (X = 0, HFN = 0, BFN = 0, CYC = 0) is
 at its output register after edge 3, so word 0 of that frame is at
 ``link_tx_data`` after edge 9, and a new word 0 follows every 32 cycles.
 
-Each domain also sees the other's reset through a synchronizer that passes both
+The core side sees the register reset through a synchronizer that passes both
 its assertion and its release, and uses it only as a synchronous clear of the
-handshake flops. An asynchronous clear of a flop in the running domain could
-otherwise cut a write enable inside the setup window of a table register.
+handshake flops. An asynchronous clear of a flop in the running core could
+otherwise cut a write enable inside the setup window of a table register. The
+register side takes the core reset's assertion at once, and its release through
+two synchronizer stages and one more register. A request that the register port takes less than 4
+``clk_reg`` cycles after ``rst_core_n`` rises may therefore still be answered
+with ``reg_err``.
 
 .. list-table::
    :header-rows: 1
@@ -461,13 +486,15 @@ otherwise cut a write enable inside the setup window of a table register.
      - Effect
    * - ``rst_core_n``
      - all core logic and both links return to their reset state: tables,
-       pending bits, counters, timer and rings. The register side answers every
-       request with ``reg_err`` at once while the synchronized core reset is
-       asserted, and a request in flight is completed with ``reg_err``
+       pending bits, counters, timer and rings. An access whose ``reg_ack``
+       rises after ``rst_core_n`` is asserted ends with ``reg_err``, and one
+       acknowledged earlier keeps its answer
    * - ``rst_reg_n``
-     - the register side returns to idle and drops ``reg_ack``; the core side
+     - the register side returns to idle and drops ``reg_ack``. The core side
        abandons the handshake after a write or read that it has already made
-       and keeps every table and counter
+       and keeps every table and counter. A request still raised when the
+       reset ends is served as a new one, so an access that the core made
+       before the reset is made again
    * - both
      - everything returns to its reset state
 
@@ -476,9 +503,6 @@ Each reset must stay asserted for at least 10 ``clk_reg`` cycles (200 ns) and
 directions and the handshake's return to idle (about 5 ``clk_reg`` cycles). No
 port accepts a transfer while the logic behind it is in reset: ``tready`` and
 ``tvalid`` are low, and ``reg_ack`` stays low while ``rst_reg_n`` is asserted.
-
-The register side sees the release of the core reset about 3 ``clk_reg``
-cycles late, so a request in that window is still answered with ``reg_err``.
 
 A clock gate that the RTL places in front of registers that have a reset is
 also enabled while the core reset is asserted, so that the reset acts at a
@@ -498,6 +522,9 @@ port drops ``reg_ack``. The port starts a new request only once ``reg_ack`` has
 fallen. Address and data cross into the core in hold registers without reset,
 stable while the request is in flight, and the request and acknowledge cross as
 levels through two-stage synchronizers.
+
+A request is acknowledged within 12 ``clk_reg`` cycles of ``reg_req`` rising,
+and a COMMIT write with bit 0 set, which checks both tables, within 5 us.
 
 Modes
 ~~~~~
@@ -528,7 +555,8 @@ the ports. In capture a reset is therefore asserted and released only while
 length with both clocks running. A register-port request that is present at
 the first rising ``clk_reg`` edge after the release of ``rst_reg_n`` is taken at
 that edge, two edges earlier than in ``func``, and is acknowledged as a request
-to an idle port is.
+to an idle port is. The core likewise leaves reset at edge 0, so word 0 of the
+first frame is at ``link_tx_data`` after edge 7.
 
 Test
 ----
