@@ -122,7 +122,7 @@ signoff-shift: | $(BENCH)/design.json
 
 project-checks: layout-targets layout-targets-negative ir-maps-negative scan-sim scan-sim-negative reset-sim reset-sim-negative \
   flat-timing flat-timing-negative clock-tree-check clock-tree-check-negative stagger-check stagger-check-negative \
-  flat-hierarchy flat-hierarchy-negative antenna-strict rtd-formal
+  flat-hierarchy flat-hierarchy-negative antenna-strict rtd-formal partition-latency partition-latency-negative
 
 # continuous integration
 CI := $(BUILD)/ci

@@ -72,3 +72,22 @@ $(TARGETS_NEGATIVE)/iqf_top_tm2.pass: $(BUILD)/iqf_top/final.gds scripts/tm2_spa
 
 layout-targets-negative: $(foreach level,$(LEVELS),$(TARGETS_NEGATIVE)/$(level)_negative.pass) $(TARGETS_NEGATIVE)/iqf_top_tm2.pass
 	@cat $^
+
+# The top's table of partition latencies (flow/iqf_top/settings_backend.tcl) against the routed
+# partition at each corner, and the check seen to fail on the table shifted by 0.05 ns.
+PARTITION_LATENCY := $(BUILD)/iqf_link/partition_latency.log
+
+$(PARTITION_LATENCY): $(BUILD)/iqf_link/final.v $(BUILD)/iqf_link/final.spef scripts/partition_latency.tcl \
+  flow/sdc/iqf_link_layout.sdc flow/sdc/common.sdc flow/sdc/iqf_link_core_ports.sdc
+	rm -f $@.new
+	for corner in slow fast; do \
+	  LATENCY_CORNER=$$corner LATENCY_DIR=$(BUILD)/iqf_link $(STA) -no_init -exit scripts/partition_latency.tcl >> $@.new 2>&1 \
+	  || { tail -5 $@.new; exit 1; }; done
+	mv $@.new $@
+
+.PHONY: partition-latency partition-latency-negative
+partition-latency: $(PARTITION_LATENCY)
+	$(PYTHON) scripts/partition_latency_check.py $< flow/iqf_top/settings_backend.tcl
+
+partition-latency-negative: $(PARTITION_LATENCY)
+	! $(PYTHON) scripts/partition_latency_check.py --shift 0.05 $< flow/iqf_top/settings_backend.tcl

@@ -10,11 +10,12 @@ set layout_dont_use {
   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 
-# latency from the partition's clk pin to its registers at each corner (least, mean, most), from release
-# 1.3's routed partition with the flow's extraction
+# latency from the partition's clk pin to its registers at each corner (least, mean, most), from the
+# routed partition with the flow's extraction, as scripts/partition_latency.tcl reports it; make
+# partition-latency fails where the two differ
 set partition_latency {
-  slow {1.388 1.508 1.598}
-  fast {0.594 0.640 0.676}
+  slow {1.334 1.425 1.482}
+  fast {0.574 0.611 0.638}
 }
 
 # clock tree; a partition's pin takes a trim buffer for each step that its registers run ahead of the
