@@ -62,16 +62,27 @@ module iqf_reg_port #(
   logic        answer_err;
   logic        start_reg;
 
-  logic        core_down;
+  logic        core_up;
   logic [31:0] rdata_q;
 
-  // Core reset as seen from the register side: its assertion clears the two stages at once, and its
-  // release passes them. A register reset leaves them alone.
-  iqf_sync u_core_reset_sync (
+  // Core reset as seen from the register side, through two stages. It reads as running during a
+  // register reset, so that the first request after that reset is served.
+  iqf_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_core_reset_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (rst_n),
+    .q     (core_running)
+  );
+
+  // The same reset taken at once: its assertion clears both stages, and its release passes them.
+  iqf_sync u_core_up_sync (
     .clk   (clk_reg),
     .rst_n (rst_n),
     .d     (1'b1),
-    .q     (core_running)
+    .q     (core_up)
   );
 
   iqf_sync u_ack_sync (
@@ -92,44 +103,39 @@ module iqf_reg_port #(
     end
   end
 
-  // A core reset that asserts before the acknowledge rises turns the answer into reg_err. Only reg_err
-  // reads core_running in the cycle of the acknowledge, and the data taken then is the core's answer,
-  // which no reset changes; the port shows it only without reg_err. Every other decision waits for
-  // core_down, a register of it that no reset touches, so that it holds the core's state through a
-  // register reset too: a request is passed on only to a core that was running a cycle before.
-  always_ff @(posedge clk_reg) begin
-    core_down <= !core_running;
-  end
-
+  // A request goes to the core only while core_up shows it out of reset; while core_running still
+  // shows it running, a request waits the cycles until the two agree. A core reset that asserts before
+  // the acknowledge rises turns the answer into reg_err through core_up. In any one cycle only one
+  // register reads core_up (req_flag as a request starts, reg_err as the acknowledge rises), and the
+  // data taken with the acknowledge is the core's answer, which no reset changes; the port shows it
+  // only without reg_err.
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       req_flag <= 1'b0;
       reg_ack  <= 1'b0;
       reg_err  <= 1'b0;
       rdata_q  <= '0;
-    end else begin
-      if (reg_ack) begin
-        if (!reg_req) begin
-          reg_ack <= 1'b0;
-        end
-      end else if (req_flag) begin
-        if (ack_seen) begin
-          req_flag <= 1'b0;
-          reg_ack  <= 1'b1;
-          reg_err  <= answer_err || !core_running;
-          rdata_q  <= answer_data;
-        end else if (core_down) begin
-          req_flag <= 1'b0;
-          reg_ack  <= 1'b1;
-          reg_err  <= 1'b1;
-        end
-      end else if (start_reg) begin
-        if (core_down) begin
-          reg_ack <= 1'b1;
-          reg_err <= 1'b1;
-        end else begin
-          req_flag <= 1'b1;
-        end
+    end else if (reg_ack) begin
+      if (!reg_req) begin
+        reg_ack <= 1'b0;
+      end
+    end else if (req_flag) begin
+      if (!core_running) begin
+        req_flag <= 1'b0;
+        reg_ack  <= 1'b1;
+        reg_err  <= 1'b1;
+      end else if (ack_seen) begin
+        req_flag <= 1'b0;
+        reg_ack  <= 1'b1;
+        reg_err  <= answer_err || !core_up;
+        rdata_q  <= answer_data;
+      end
+    end else if (start_reg) begin
+      if (!core_running) begin
+        reg_ack <= 1'b1;
+        reg_err <= 1'b1;
+      end else begin
+        req_flag <= core_up;
       end
     end
   end

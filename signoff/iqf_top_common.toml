@@ -110,7 +110,7 @@ reason = "request and acknowledge levels of the four-phase handshake"
 scheme = "reset"
 from = ["u_core_reset_sync.stage2", "u_reg_reset_sync.stage2"]
 modes = ["func"]
-reason = "each domain's synchronized reset, seen by the other through two stages: the core reset clears the register side's stages at once and its release passes them; the register reset passes the core side's two stages as data, assertion and release alike"
+reason = "each domain's synchronized reset, seen by the other through a synchronizer that passes assertion and release; the core reset also clears a second pair of the register side's stages at once, and its release passes them"
 
 [[crossing]]
 scheme = "qualified"

@@ -22,12 +22,17 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pin
 # acknowledge level into the register side's two-stage synchronizer
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_reg_port.u_ack_sync.stage1*/D]
 
-# core reset at the register side's two-stage synchronizer, which it clears at once and whose release
+# core reset into the register side's two-stage synchronizer
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage1*/D]
+# core reset into the register side's two-stage synchronizer
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage1*/D]
+
+# core reset at the register side's second pair of stages, which it clears at once and whose release
 # the two stages take
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage*/RESET_B]
-# core reset at the register side's two-stage synchronizer, which it clears at once and whose release
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_up_sync.stage*/RESET_B]
+# core reset at the register side's second pair of stages, which it clears at once and whose release
 # the two stages take
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage*/RESET_B]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_up_sync.stage*/RESET_B]
 
 # answer data and error, held in the core until the synchronized acknowledge loads them
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_reg_port.rdata_q*/D u_reg_port.reg_err*/D}]

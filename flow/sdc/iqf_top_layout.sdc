@@ -20,8 +20,10 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins
 set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins u_reg_port.core_*/D]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_ack_sync.stage1*/D]
 set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_ack_sync.stage1*/D]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage*/RESET_B]
-set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage*/RESET_B]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage1*/D]
+set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_reset_sync.stage1*/D]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_up_sync.stage*/RESET_B]
+set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_reg_port.u_core_up_sync.stage*/RESET_B]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_reg_port.rdata_q*/D u_reg_port.reg_err*/D}]
 set_min_delay 0.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_reg_port.rdata_q*/D u_reg_port.reg_err*/D}]
 
