@@ -7,7 +7,9 @@
 // switch, with bb_rx0 held so that the store is full of old frames. The commit must finish within
 // five basic frames of the cut, the link's tables must then take writes, and no frame sent with the
 // old table may come out of bb_rx0 with the new layout. With the fiber back and a new n = 0, the
-// new table must carry the samples.
+// new table must carry the samples. Then every link commits again and is cut at a hyperframe, so
+// that its transmit switch finds it out of sync with nothing stored. The far end comes back numbering
+// each word 0 as the hyperframe that was cut, and no beat may come out before the next n = 0.
 //
 // zero_num_carrier follows the specification's Ingress and Configuration rules. Carrier 0 is
 // enabled with num = 0 and carrier 1 runs at two samples a frame, and the port is offered a beat in
@@ -18,7 +20,9 @@
 // reset_answer follows the specification's Resets and Register handshake. rst_core_n is asserted at
 // a sweep of times through a read of ID, a TX table write and a COMMIT. An access acknowledged
 // after the reset asserted must end with reg_err and zero data, one acknowledged before keeps its
-// answer, and the first accesses after the release are served as the specification says.
+// answer, and the first accesses after the release are served as the specification says. Last, a
+// TX table write is held through both resets, which end at a sweep of offsets, and its answer must
+// match what the register then holds.
 //
 // shift_assertions follows the specification's Modes and Test protocol. From full traffic on every
 // link the chains shift for three flushes, capture for one basic frame and shift again, all without
@@ -176,7 +180,7 @@ module iqf_tb_repairs;
   bit          core_clock_on;
   bit          reg_clock_on;
   bit          test_clock_on;
-  realtime     deadline;
+  realtime     deadline = 500us;
   int          carriers;
   link_bench   lk [LINKS];
 
@@ -187,9 +191,12 @@ module iqf_tb_repairs;
   bit     models_on = 1'b1;
   event   word0_event;
 
-  logic [71:0] loop_line [LINKS][LOOP_DEPTH];
+  logic [72:0] loop_line [LINKS][LOOP_DEPTH];
   bit          loop_on [LINKS];
   longint      cut_at [LINKS];
+  bit          cut_at_hyperframe [LINKS];
+  frame_t      cut_frame [LINKS];
+  bit          renumber [LINKS];
   logic [63:0] rx_data_next [LINKS];
   logic [7:0]  rx_k_next [LINKS];
   bit          pattern_on [LINKS];
@@ -260,21 +267,41 @@ module iqf_tb_repairs;
   end
 
   function automatic void link_cycle(int l, longint t);
-    logic [63:0] tx_data = link_tx_data[l];
-    logic [7:0]  tx_k = link_tx_k[l];
-    longint      e = edge_index - 1;
-    longint      source_cycle = t + 1 - lk[l].delay;
+    logic [63:0] tx_data;
+    logic [7:0]  tx_k;
+    longint      e;
+    longint      source_cycle;
+    bit          is_word0;
+    logic [72:0] word;
+    tx_data = link_tx_data[l];
+    tx_k = link_tx_k[l];
+    e = edge_index - 1;
+    source_cycle = t + 1 - lk[l].delay;
+    is_word0 = !core_in_reset && e >= FIRST_WORD0_EDGE && (e - FIRST_WORD0_EDGE) % WORD0_PERIOD == 0;
 
     // transmitter
     if (!core_in_reset && e >= 0) lk[l].tx_word(t, e, tx_data, tx_k);
 
     // loop, held at zero from cut_at on
     if (t == cut_at[l]) loop_on[l] = 1'b0;
-    loop_line[l][t % LOOP_DEPTH] = {tx_k, tx_data};
-    if (loop_on[l] && lk[l].delay >= 1 && source_cycle >= 0)
-      {rx_k_next[l], rx_data_next[l]} = loop_line[l][source_cycle % LOOP_DEPTH];
-    else
-      {rx_k_next[l], rx_data_next[l]} = '0;
+    loop_line[l][t % LOOP_DEPTH] = {is_word0, tx_k, tx_data};
+    word = '0;
+    if (loop_on[l] && lk[l].delay >= 1 && source_cycle >= 0) word = loop_line[l][source_cycle % LOOP_DEPTH];
+
+    // cut at the first word 0 of a hyperframe, which leaves frame X = 255 the last one stored
+    if (cut_at_hyperframe[l] && word[72] && word[71:64] == 8'h01) begin
+      cut_frame[l] = frame_from_word0(word[63:0]);
+      cut_at_hyperframe[l] = 1'b0;
+      loop_on[l] = 1'b0;
+      word = '0;
+    end
+
+    // every word 0 numbered as the hyperframe that was cut
+    if (renumber[l] && word[72]) begin
+      word[23:16] = cut_frame[l].hfn;
+      word[37:36] = cut_frame[l].cyc;
+    end
+    {rx_k_next[l], rx_data_next[l]} = word[71:0];
 
     // ports stay quiet in reset
     if (core_in_reset) begin
@@ -314,7 +341,7 @@ module iqf_tb_repairs;
 
   always @(negedge clk_core) begin
     for (int l = 0; l < LINKS; l++) begin
-      if (models_on) begin
+      if (models_on && lk[l] != null) begin
         bb_tx_tvalid[l] = lk[l].beat_valid;
         bb_tx_tdata[l] = lk[l].beat_data;
         bb_tx_tdest[l] = lk[l].beat_dest;
@@ -331,7 +358,8 @@ module iqf_tb_repairs;
 
   task automatic reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic err);
-    int waited = 0;
+    int waited;
+    waited = 0;
     @(negedge clk_reg);
     reg_req = 1'b1;
     reg_we = we;
@@ -443,7 +471,8 @@ module iqf_tb_repairs;
   endfunction
 
   function automatic table_t design_point();
-    table_t t = empty_table();
+    table_t t;
+    t = empty_table();
     for (int c = 0; c < 8; c++) t[c] = make_entry(15, 240 * c, 8, 1);
     return t;
   endfunction
@@ -483,15 +512,18 @@ module iqf_tb_repairs;
     load_timer(make_frame(f.x + 1, HYPERFRAMES_PER_RADIO_FRAME - 1, f.bfn, RADIO_FRAMES_PER_CYCLE - 1));
   endtask
 
-  task automatic wait_sync(int mask, int timeout_cycles);
-    longint limit = cycle + timeout_cycles;
+  task automatic wait_sync(int mask, int timeout_cycles, bit wanted = 1'b1);
+    longint limit;
+    limit = cycle + timeout_cycles;
     for (int l = 0; l < LINKS; l++) begin
       logic [31:0] status;
       if (!mask[l]) continue;
       do begin
         reg_read(link_reg(l, REG_COMMIT), status);
-      end while (!status[4] && cycle < limit);
-      if (!status[4]) fail($sformatf("link %0d not in hyperframe sync after %0d cycles", l, timeout_cycles));
+      end while (status[4] !== wanted && cycle < limit);
+      if (status[4] !== wanted)
+        fail($sformatf("link %0d %s hyperframe sync after %0d cycles", l, wanted ? "not in" : "still in",
+                       timeout_cycles));
     end
   endtask
 
@@ -542,7 +574,8 @@ module iqf_tb_repairs;
   endtask
 
   task automatic strict_when_locked(int mask, int timeout_frames);
-    int waited = 0;
+    int waited;
+    waited = 0;
     for (int l = 0; l < LINKS; l++)
       if (mask[l])
         while (!lk[l].all_locked() && waited < timeout_frames) begin
@@ -559,7 +592,8 @@ module iqf_tb_repairs;
   // the register counts empty containers when they are scheduled, ahead of the link
   task automatic check_underruns(int l);
     logic [31:0] value;
-    int seen = -1;
+    int seen;
+    seen = -1;
     for (int attempt = 0; attempt < 4; attempt++) begin
       seen = lk[l].underruns;
       reg_read(link_reg(l, REG_TX_UNDERRUN), value);
@@ -591,24 +625,30 @@ module iqf_tb_repairs;
   // the design point's carriers with narrower samples at other bits, so that a slot unpacked with
   // the wrong table gives other samples
   function automatic table_t moved_table();
-    table_t t = empty_table();
+    table_t t;
+    t = empty_table();
     for (int c = 0; c < 8; c++) t[c] = make_entry(12, 210 * c + 7, 8, 1);
     return t;
   endfunction
 
   task automatic run_sync_loss_commit();
-    table_t old_table = design_point();
-    table_t new_table = moved_table();
+    table_t old_table;
+    table_t new_table;
     longint switched;
     longint cut;
     longint settled;
     longint beats;
     longint delivered [TDEST_RANGE];
-    int armed_reads = 0;
-    int late_reads = 0;
-    longint finished = -1;
+    int armed_reads;
+    int late_reads;
+    longint finished;
     logic [31:0] value;
-    deadline = 800us;
+    old_table = design_point();
+    new_table = moved_table();
+    armed_reads = 0;
+    late_reads = 0;
+    finished = -1;
+    deadline = 1600us;
     lk[0].delay = 3000;
     use_round_robin(0, 8);
     if (table_rule(new_table, 8) != RULE_OK) fail("bench table is illegal");
@@ -708,12 +748,101 @@ module iqf_tb_repairs;
     reg_expect(link_reg(0, REG_COMMIT), 32'h10);
     reg_expect(link_reg(0, REG_RX_SYNC_LOSS), 32'h1);
     check_underruns(0);
+
+    switch_out_of_sync();
+  endtask
+
+  // transmit switch on every link while it is out of sync, with nothing stored
+
+  task automatic switch_out_of_sync();
+    int link_delays [LINKS];
+    table_t first_table;
+    table_t next_table [LINKS];
+    longint beats [LINKS];
+    longint delivered [LINKS][TDEST_RANGE];
+    link_delays = '{3000, 120, 184, 248};
+    first_table = design_point();
+    next_table[0] = design_point();
+    for (int l = 1; l < LINKS; l++) next_table[l] = moved_table();
+
+    // links 1 to 3 join on the design point, link 0 keeps the moved table
+    for (int l = 1; l < LINKS; l++) begin
+      lk[l].delay = link_delays[l];
+      use_round_robin(l, 8);
+      program_link(l, first_table, first_table);
+      commit_link(l);
+    end
+    timer_wrap();
+    wait_n0();
+    wait_sync(4'b1110, 3 * CYCLES_PER_HYPERFRAME);
+    strict_when_locked(4'b1110, 16);
+    wait_until(lk[0].n0_cycle + lk[0].delay + 16 * WORD0_PERIOD);
+    for (int l = 0; l < LINKS; l++) check_received(l, 32);
+
+    // commit on every link, then every fiber cut at its next hyperframe
+    for (int l = 0; l < LINKS; l++) begin
+      program_link(l, next_table[l], next_table[l]);
+      commit_link(l);
+      expect_pending(l, 3'b111);
+      cut_at_hyperframe[l] = 1'b1;
+    end
+    wait_sync(4'b1111, 2 * CYCLES_PER_HYPERFRAME, 1'b0);
+    for (int l = 0; l < LINKS; l++) begin
+      note($sformatf("link %0d: cut before frame (x %0d, hfn %0d, cyc %0d)", l, cut_frame[l].x, cut_frame[l].hfn,
+                     cut_frame[l].cyc));
+      if (cut_frame[l].x != 0 || cycle_index(cut_frame[l]) == 0)
+        fail($sformatf("link %0d: fiber cut at frame n = %0d", l, cycle_index(cut_frame[l])));
+    end
+
+    // the store has drained, so the switch out of sync finds the unpacker running
+    timer_wrap();
+    wait_n0();
+    wait_frames(2);
+    for (int l = 0; l < LINKS; l++) begin
+      expect_pending(l, 3'b000);
+      beats[l] = lk[l].rx_beats;
+    end
+
+    // The far end comes back with every word 0 numbered as the hyperframe that was cut, so the first
+    // frame stored in sync follows the last one stored before. It must still be dropped, because the
+    // switch made the unpacker wait for n = 0.
+    for (int l = 0; l < LINKS; l++) begin
+      renumber[l] = 1'b1;
+      loop_on[l] = 1'b1;
+    end
+    wait_sync(4'b1111, 3 * CYCLES_PER_HYPERFRAME);
+    wait_frames(32);
+    for (int l = 0; l < LINKS; l++) begin
+      if (lk[l].rx_beats != beats[l])
+        fail($sformatf("link %0d: %0d RX beats after a switch out of sync, with no frame n = 0 stored since",
+                       l, lk[l].rx_beats - beats[l]));
+      reg_expect(link_reg(l, REG_RX_SYNC_LOSS), l == 0 ? 32'h2 : 32'h1);
+      reg_expect(link_reg(l, REG_COMMIT), 32'h10);
+    end
+
+    // true numbering again, and the new tables carry from the next n = 0
+    for (int l = 0; l < LINKS; l++) renumber[l] = 1'b0;
+    timer_wrap();
+    wait_n0();
+    wait_until(lk[0].n0_cycle + lk[0].delay + 8 * WORD0_PERIOD);
+    strict_when_locked(4'b1111, 8);
+    for (int l = 0; l < LINKS; l++)
+      for (int c = 0; c < TDEST_RANGE; c++) delivered[l][c] = lk[l].rx_samples[c];
+    wait_frames(16);
+    for (int l = 0; l < LINKS; l++) begin
+      for (int c = 0; c < 8; c++)
+        if (lk[l].rx_samples[c] < delivered[l][c] + 15 * 8)
+          fail($sformatf("link %0d: carrier %0d delivered %0d samples of the new table in 16 frames", l, c,
+                         lk[l].rx_samples[c] - delivered[l][c]));
+      check_underruns(l);
+    end
   endtask
 
   // enabled carrier with num = 0
 
   function automatic table_t idle_carrier_table();
-    table_t t = empty_table();
+    table_t t;
+    t = empty_table();
     t[0] = make_entry(16, 0, 0, 1);
     t[1] = make_entry(16, 0, 2, 1);
     return t;
@@ -723,7 +852,8 @@ module iqf_tb_repairs;
   task automatic try_commit(int l, table_t tx, table_t rx, string what);
     logic [31:0] unused;
     logic err;
-    bit refused = table_rule(tx, carriers) != RULE_OK || table_rule(rx, carriers) != RULE_OK;
+    bit refused;
+    refused = table_rule(tx, carriers) != RULE_OK || table_rule(rx, carriers) != RULE_OK;
     program_link(l, tx, rx);
     reg_access(1'b1, link_reg(l, REG_COMMIT), 32'h1, unused, err);
     if (err !== refused)
@@ -732,12 +862,14 @@ module iqf_tb_repairs;
   endtask
 
   task automatic run_zero_num_carrier();
-    table_t tx = idle_carrier_table();
-    table_t rx_alone = idle_carrier_table();
+    table_t tx;
+    table_t rx_alone;
     table_t probe;
     logic [31:0] counted_from [2];
     logic [31:0] counted_to [2];
     longint delivered [2];
+    tx = idle_carrier_table();
+    rx_alone = idle_carrier_table();
     deadline = 400us;
     rx_alone[0] = '0;
     lk[0].delay = 40;
@@ -772,7 +904,8 @@ module iqf_tb_repairs;
 
     // carrier 1 primes and never goes empty again
     for (int l = 0; l < 2; l++) begin
-      int waited = 0;
+      int waited;
+      waited = 0;
       while (!lk[l].locked[1] && waited < 16) begin
         wait_frames(1);
         waited++;
@@ -840,7 +973,8 @@ module iqf_tb_repairs;
         core_release_time = $realtime;
       end
       begin
-        int waited = 0;
+        int waited;
+        waited = 0;
         while (reg_ack !== 1'b1 && waited < 2 * REG_TIMEOUT) begin
           @(reg_ack or clk_reg);
           waited++;
@@ -877,8 +1011,10 @@ module iqf_tb_repairs;
   // reg_err and zero. Where both fall in one time step either full answer is taken, never a mix.
   function automatic void judge_answer(string what, real offset, bit we, logic [31:0] rdata, logic err,
                                        logic [31:0] kept);
-    bit kept_answer = err === 1'b0 && (we || rdata === kept);
-    bit refused = err === 1'b1 && rdata === 32'h0;
+    bit kept_answer;
+    bit refused;
+    kept_answer = err === 1'b0 && (we || rdata === kept);
+    refused = err === 1'b1 && rdata === 32'h0;
     if (ack_at < reset_at) begin
       answered_before++;
       if (!kept_answer)
@@ -925,16 +1061,32 @@ module iqf_tb_repairs;
 
   // kind 0 reads ID, kind 1 writes TX_POS of carrier 0, kind 2 commits a legal table
   task automatic reset_sweep(int kind);
-    string names [3] = '{"read of ID", "TX_POS write", "COMMIT"};
-    logic [11:0] addr [3] = '{REG_ID, entry_reg(0, 0, 0, 0), link_reg(0, REG_COMMIT)};
-    logic [31:0] written [3] = '{32'h0, pos_register(make_entry(9, 77, 1, 1)), 32'h1};
-    logic [31:0] reset_value = kind == 0 ? ID_VALUE : 32'h0;
-    entry_t e = make_entry(15, 0, 8, 1);
-    real step = kind == 0 ? READ_STEP_NS : WRITE_STEP_NS;
+    string names [3];
+    logic [11:0] addr [3];
+    logic [31:0] written [3];
+    logic [31:0] reset_value;
+    entry_t e;
+    real step;
     real last;
+    real offset;
     logic [31:0] rdata;
     logic err;
     realtime latency;
+
+    // Assigned in statements, because a simulator may drop the initializer of an automatic array
+    // that calls a function.
+    names[0] = "read of ID";
+    names[1] = "TX_POS write";
+    names[2] = "COMMIT";
+    addr[0] = REG_ID;
+    addr[1] = entry_reg(0, 0, 0, 0);
+    addr[2] = link_reg(0, REG_COMMIT);
+    written[0] = 32'h0;
+    written[1] = pos_register(make_entry(9, 77, 1, 1));
+    written[2] = 32'h1;
+    reset_value = kind == 0 ? ID_VALUE : 32'h0;
+    e = make_entry(15, 0, 8, 1);
+    step = kind == 0 ? READ_STEP_NS : WRITE_STEP_NS;
     answered_before = 0;
     answered_after = 0;
     answered_with = 0;
@@ -956,7 +1108,7 @@ module iqf_tb_repairs;
     last = latency + 40.0 > SWEEP_END_NS ? latency + 40.0 : SWEEP_END_NS;
 
     for (int i = 0; i * step <= last; i++) begin
-      real offset = i * step;
+      offset = i * step;
       if (kind == 2)
         for (int f = 0; f < 3; f++) begin
           reg_write(entry_reg(0, 0, 0, f), field_value(e, f));
@@ -972,11 +1124,75 @@ module iqf_tb_repairs;
       fail($sformatf("%s: the sweep did not reach both sides of the acknowledge", names[kind]));
   endtask
 
+  // both resets end around a write held through them
+
+  // The write is raised while both resets hold. rst_reg_n is released at a falling clk_reg edge and
+  // rst_core_n offset ns after it, a negative offset releasing rst_core_n first.
+  task automatic release_with_write(input real offset, input logic [11:0] addr, input logic [31:0] value,
+                                    output logic err);
+    logic [31:0] unused;
+    real reg_delay;
+    real core_delay;
+    reg_delay = offset < 0.0 ? -offset : 0.0;
+    core_delay = offset > 0.0 ? offset : 0.0;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    fork
+      reg_access(1'b1, addr, value, unused, err);
+      begin
+        fork
+          repeat (RESET_CORE_CYCLES + 1) @(posedge clk_core);
+          repeat (RESET_REG_CYCLES + 1) @(posedge clk_reg);
+        join
+        @(negedge clk_reg);
+        fork
+          begin
+            #(reg_delay);
+            rst_reg_n = 1'b1;
+          end
+          begin
+            #(core_delay);
+            rst_core_n = 1'b1;
+            core_release_time = $realtime;
+          end
+        join
+      end
+    join
+  endtask
+
+  // A write answered with reg_err must have changed nothing, and one answered without it must have
+  // been made.
+  task automatic release_sweep();
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic err;
+    real offset;
+    int refused;
+    int served;
+    addr = entry_reg(0, 0, 0, 0);
+    value = pos_register(make_entry(9, 77, 1, 1));
+    refused = 0;
+    served = 0;
+    for (int i = 0; i <= 40; i++) begin
+      offset = -40.0 + i * 2.5;
+      release_with_write(offset, addr, value, err);
+      if (err === 1'b1) refused++;
+      if (err === 1'b0) served++;
+      read_after_core_reset(addr, err === 1'b0 ? value : 32'h0,
+                            $sformatf("TX_POS write held through both resets, rst_core_n released %0.1f ns after rst_reg_n, reg_err %b",
+                                      offset, err), 1);
+    end
+    note($sformatf("TX_POS write held through both resets: %0d answered with reg_err, %0d served", refused, served));
+    if (refused == 0 || served == 0) fail("the release sweep did not reach both answers");
+  endtask
+
   task automatic run_reset_answer();
     deadline = 1500us;
     power_on_reset();
     check_identity();
     for (int kind = 0; kind < 3; kind++) reset_sweep(kind);
+    release_sweep();
   endtask
 
   // assertions in shift
@@ -1034,7 +1250,8 @@ module iqf_tb_repairs;
   endtask
 
   task automatic run_shift_assertions();
-    int delays [LINKS] = '{20, 44, 68, 92};
+    int delays [LINKS];
+    delays = '{20, 44, 68, 92};
     deadline = 1500us;
     new_models(delays);
     power_on_reset();
@@ -1089,7 +1306,6 @@ module iqf_tb_repairs;
   // watchdog
 
   initial begin
-    deadline = 500us;
     forever begin
       #10us;
       if ($realtime > deadline) begin
@@ -1143,6 +1359,9 @@ module iqf_tb_repairs;
       lk[l] = new(l);
       loop_on[l] = 1'b1;
       cut_at[l] = -1;
+      cut_at_hyperframe[l] = 1'b0;
+      cut_frame[l] = '0;
+      renumber[l] = 1'b0;
       pattern_on[l] = 1'b0;
       pattern_beats[l] = 0;
       sink_hold[l] = 1'b0;
