@@ -380,3 +380,74 @@ the flow's parasitics, at the fast and slow corners.
      - minor
      - The check compares the layer too.
      - the top's floorplan stage
+
+Review of the functional repairs
+--------------------------------
+
+Release 1.4's four repairs were reviewed for faults against the
+specification, the interface and the change: the receive switch of a link
+that loses sync, carriers enabled with ``num = 0``, the register port's answer
+under a core reset, and the RTL's assertions in shift. The review worked each
+case through the RTL and ran it in the simulator on the locked bench, the
+repair bench and the sign-off's gate-level runs of the first layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A link out of sync at the transmit switch could still hold slots of the
+       old table in its store, behind a stalled ``bb_rx`` port, and one with
+       ``n = 0`` would have restarted the unpacker on the new table. The same
+       holds for the slot of the last frame before a loss of sync, which the
+       store marks full up to four cycles after the frame's last word.
+     - major
+     - Every switch without a frame marks all the store's slots stale, and a
+       frame accepted later clears its slot's mark; stale slots and the two
+       banks already taken are dropped.
+     - ``tb/iqf_tb_repairs.sv``, ``sync_loss_commit`` (loss after the
+       transmit switch, ``bb_rx0`` held); the case of a link already out of
+       sync at the switch is not run
+   * - F2
+     - The first register-side repair put a register without the register
+       reset's release behind the core reset's view. With both resets
+       released together it answered ``reg_err`` to a write that the core,
+       already running, then made.
+     - major
+     - The register side keeps the two-stage view of the core reset that
+       reads as running during a register reset, and passes a request on only
+       while a second view, cleared at once by the core reset, also shows the
+       core out of reset; a request waits the cycles in which the two differ.
+     - locked bench ``test=resets``; sign-off ``gatesim`` of the partition
+       (``test=corners`` on the final netlist, an access at the release of
+       both resets after shift)
+   * - F3
+     - A core reset that asserts inside the setup window of the
+       ``clk_reg`` edge at which ``reg_ack`` rises can leave a register that
+       reads the core reset's view metastable.
+     - minor
+     - Only ``reg_err`` reads the view at that edge, and ``reg_rdata`` is
+       zero whenever ``reg_err`` is set, so the answer is either the core's
+       or ``reg_err`` with zero data, never a mix; ``reg_err`` has the host's
+       next edge to settle.
+     - ``reset_answer`` sweeps the reset over the access in 2.5 ns steps
+   * - F4
+     - The RTL's assertions stop when ``scan_en`` rises and start again at the
+       next reset, so a fault that shows only in ``func`` after a test
+       sequence without a reset is not asserted on.
+     - minor
+     - none: the state after shift is arbitrary until the next reset
+       (specification, Modes)
+     - ``shift_assertions`` fails on any assertion through shift and capture
+   * - F5
+     - The top's table of partition latencies was release 1.3's, 0.083 ns
+       late at the slow corner for the repaired partition.
+     - minor
+     - The table is renewed, and ``make partition-latency`` fails where table
+       and routed partition differ.
+     - ``make partition-latency`` and its negative case

@@ -474,10 +474,14 @@ The core side sees the register reset through a synchronizer that passes both
 its assertion and its release, and uses it only as a synchronous clear of the
 handshake flops. An asynchronous clear of a flop in the running core could
 otherwise cut a write enable inside the setup window of a table register. The
-register side takes the core reset's assertion at once, and its release through
-two synchronizer stages and one more register. A request that the register port takes less than 4
-``clk_reg`` cycles after ``rst_core_n`` rises may therefore still be answered
-with ``reg_err``.
+register side sees the core reset through a synchronizer that passes its
+assertion and release and reads as running during a register reset, and
+through a second one whose stages the assertion clears at once. It answers
+``reg_err`` at once while the first shows the core in reset, passes a request
+to the core only while the second shows it running, and turns an answer that
+it takes after the second has cleared into ``reg_err``. A request that the
+register port takes less than 4 ``clk_reg`` cycles after ``rst_core_n`` rises
+may therefore still be answered with ``reg_err``.
 
 .. list-table::
    :header-rows: 1
