@@ -10,4 +10,4 @@ to_ns = "shift_end_ns"
 # each partition's own power in shift, from the shift configuration's run of the partition (power_mw), which
 # make signoff-shift compares with this figure
 [power.macro_mw]
-iqf_link = 11.172
+iqf_link = 11.065
