@@ -216,9 +216,8 @@ each group at its own time after the ``clk_test`` edge at the port, within
 an output strobed at ``T`` needs the output delay ``40 - T + M``. ``M`` moves
 by more than a stagger step between corners, so the shift constraints take
 each corner's own ``M`` from the layout and give that corner the tester's
-window less ``M``. The stagger check of release 1.3's layout reads ``M`` as
-19.285 ns at the slow corner, 12.138 ns at the typical and 8.284 ns at the fast
-(release 1.2: 19.464, 12.238 and 8.341 ns).
+window less ``M``. The stagger check of release 1.4's run reads ``M`` as
+19.418 ns at the slow corner, 12.223 ns at the typical and 8.341 ns at the fast.
 
 .. list-table:: Tester times of the top's scan ports in ``shift`` (``clk_test``, 40 ns)
    :header-rows: 1
@@ -248,11 +247,11 @@ Links 2 and 3 are driven 6 ns after an edge for the capture at the next one,
 and strobed 4 and 8 ns into the next period. The sign-off configuration
 holds the slow corner's windows, taken with ``M`` = 19.3 ns and 0.3 ns inside
 them; at a faster corner the constraints widen the window to hold the
-configured one, which only adds pessimism there. With the measured 19.285 ns,
-each configured input budget lies 0.285 ns inside the tester's window at its
-early end and 0.315 ns at its late end, and each output budget 0.315 ns and
-0.285 ns. ``M`` may move by 0.285 ns either way before a budget leaves the
-window.
+configured one, which only adds pessimism there. With the measured 19.418 ns,
+each configured input budget lies 0.182 ns inside the tester's window at its
+early end and 0.418 ns at its late end, and each output budget 0.418 ns and
+0.182 ns. ``M`` may move by 0.182 ns later or 0.418 ns earlier before a budget
+leaves the window.
 
 .. list-table:: Top scan-port budgets in ``shift`` in the sign-off configuration (ns)
    :header-rows: 1
@@ -310,7 +309,8 @@ ignores clock latency, as the resets' assertion bound of 8 ns does, then meets
 the arc without that insertion: through ``u_link*/rst_n`` in ``capture`` and
 ``shift``, where the test mux passes ``rst_core_n`` straight to the partitions,
 the top's own analysis reads such a path better than flat timing by about the
-partition's insertion, 1.24 ns at the slow corner. These paths are listed and
+partition's insertion, 1.18 to 1.19 ns at the slow corner in release 1.4's
+run. These paths are listed and
 not compared; flat timing bounds them (``make flat-timing``), with 2.14 ns at
 least at the slow corner on the release 1.0 layouts
 (``runs/flat_vs_hierarchy.rst``). In ``func`` the

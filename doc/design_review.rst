@@ -410,9 +410,11 @@ repair bench and the sign-off's gate-level runs of the first layouts.
      - Every switch without a frame marks all the store's slots stale, and a
        frame accepted later clears its slot's mark; stale slots and the two
        banks already taken are dropped.
-     - ``tb/iqf_tb_repairs.sv``, ``sync_loss_commit`` (loss after the
-       transmit switch, ``bb_rx0`` held); the case of a link already out of
-       sync at the switch is not run
+     - ``tb/iqf_tb_repairs.sv``, ``sync_loss_commit``: a loss after the
+       transmit switch with ``bb_rx0`` held, and every link cut at a
+       hyperframe before its transmit switch, with no beat out before the
+       next ``n = 0``; a link out of sync at the switch with old slots still
+       stored is not run
    * - F2
      - The first register-side repair put a register without the register
        reset's release behind the core reset's view. With both resets

@@ -389,3 +389,56 @@ runs the design's bench alone, so the new run has not been run on a netlist.
 The first attempt of this check failed on the bench itself, which printed
 ``BENCH FAIL`` after ``BENCH PASS`` because Verilator runs on past ``$finish``
 to the end of the time step. The bench was corrected before the run above.
+
+Release 1.4
+-----------
+
+Release 1.4's repaired RTL changes the draw again. The repair bench
+(``tb/iqf_tb_repairs.sv``) stands as a third extra bench of both levels, with
+the runs ``sync_loss_commit``, ``zero_num_carrier``, ``reset_answer`` and
+``shift_assertions``. In the release run (``runs/release_1_4.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - mutants caught, all modules, design's own bench
+     - 28 of 30, 93.3%
+     - 28 of 30, 93.3%
+   * - mutants caught, control logic, design's own bench
+     - 20 of 20, 100%
+     - 18 of 20, 90%
+   * - with the extra benches
+     - the same
+     - 30 of 30 and 19 of 20
+   * - caught only by an extra bench
+     - none
+     - 18 (``iqf_clock_mux.sv:8``, capture reset bench); 25
+       (``iqf_rx_unpacker.sv:330``, the switch without a frame left out of
+       ``waiting_q``, ``sync_loss_commit``); 98 (``iqf_reg_port.sv:134``,
+       ``u_core_up_sync`` held at 1, ``reset_answer``)
+   * - survivors
+     - 29 (``iqf_rx_unpacker.sv:340``, a flushed bank's switch mark) and 31
+       (``iqf_tx_scheduler.sv:362``, carrier 1's rate gate)
+     - 105 (``iqf_tx_scheduler.sv:391``, ``cmd_valid`` never reset)
+   * - set aside by the check's rule, and proved equivalent
+     - 6; 1
+     - 1 and 7; 1
+
+Survivor 29 changes whether a bank flushed by a switch without a frame keeps
+its switch mark. The mark matters only if a new commit reaches the partition
+while that bank still holds a switch slot that the lookup has not entered.
+The top's register port refuses a commit while the link's commit is pending,
+and the pending bit clears only at that switch, so no run at the top's ports
+can bring it about; the partition has no bench of its own. Survivors 31 and
+105 are release 1.2's (above).
+
+The first sign-off runs of the repair bench left mutants 25 and 98 alive. Two
+cases were added for them: ``sync_loss_commit`` ends with every link cut at a
+hyperframe before its transmit switch, and ``reset_answer`` holds a TX_POS
+write through both resets with ``rst_core_n`` released from 40 ns before
+``rst_reg_n`` to 60 ns after it. Each catches its mutant, which was seen
+against the mutant before the run above (8,192 extra RX beats on link 2 for
+25; ``a write answered with reg_err took effect`` for 98).

@@ -94,3 +94,8 @@ iqf_top,area_c_recover,2026-12-27,9aaa8c0+,signoff,-0.653,,+0.036,,n/a,574495,"B
 iqf_top,area_d_recover_buffers_kept,2026-12-27,9aaa8c0+,signoff,-0.097,,,,n/a,582290,"C with repair buffers held at their size; fails on u_reg_port.core_addr[8] to u_carrier_config.read_entry[0]; taken out"
 iqf_top,area_e_hold_zero,2026-12-27,9aaa8c0+,finish,+0.665,0.00,+0.051,,n/a,578909,"B and top hold before routing to a margin just under zero; hold cells 1047; flow figures"
 iqf_top,area_f_output_buffers,2026-12-27,76d7589,signoff,+0.472,0.00,+0.042,,n/a,577496,"E and output port buffers sg13g2_buf_2; sign-off slack electrical antenna placement structure passed"
+iqf_link,release_1_3,2026-12-27,44cfa18,signoff,+0.595,0.00,+0.052,0,0,590738,"release 1.3: fresh-clone make signoff with the locked limits beside it; 173 min; status 0; SIGNOFF PASS 29 checks with lock and goals; --release PASS 30 checks in the same clone"
+iqf_top,release_1_3,2026-12-27,44cfa18,signoff,+0.472,0.00,+0.042,0,0,577496,"same run; SIGNOFF PASS 30 checks with lock levels and goals; every project check passed; hand-off 25 files a level; --release PASS 31 checks in the same clone"
+iqf_link,repairs_first_regport,2026-12-27,eba56f8+,finish,+0.510,0.00,+0.079,,n/a,595279,"repaired partition RTL; hold cells 1296 (804 added after global routing, 197 post-route; 404 in 1.3); flow figures; area from sign-off placement"
+iqf_top,repairs_first_regport,2026-12-27,eba56f8+,finish,+0.940,0.00,+0.050,,n/a,573110,"register side's core reset view cleared at once with core_down; locked bench test=resets failed (a write answered with reg_err took effect) until core_down lost its register reset; then the partition's gatesim test=corners failed on the final netlist; flow figures"
+iqf_top,repairs_second_regport,2026-12-27,f3727be,signoff,+0.098,0.00,+0.025,,0,576498,"two views of the core reset; development build; SIGNOFF 29 passed, failed levels and record only (the partition's whole run and the old record); hold cells 920"
