@@ -10,23 +10,27 @@ supply enters through TopMetal2 taps on the north and south edges. The block
 runs ``clk_core`` at 122.88 MHz and ``clk_reg`` at 50 MHz, and ``clk_test`` at
 25 MHz in shift.
 
-Figures come from release 1.3's run at 44cfa18, the ``make signoff`` run from
+Figures come from release 1.4's run at cd1b79e, the ``make signoff`` run from
 a fresh clone of that commit, unless a table names another run. Outline, pins
 and taps are measured in that run's DEF of the top. Its outline, rows,
-partition placements, power grid and pins match release 1.2's DEF shape for
-shape. The outline, rows, partition placements, power grid, supply pins and
-east-edge ports are also those of release 1.0's and 1.1's top.
+partition placements, supply taps and straps are those of release 1.3, and
+every signal pin is where release 1.2's routed top has it, on the same layer.
+The outline, rows, partition placements, power grid, supply pins and east-edge
+ports are also those of release 1.0's and 1.1's top.
 
-Release 1.3 is a new layout of both levels, made to recover standard-cell
-area, with the function, ports and outlines of release 1.2. The partition holds
-590,738 um2 of standard cells (625,320 um2 in release 1.2) and the top's own
-logic 577,496 um2 (614,452 um2). The partition's pins stay where release 1.1
-placed them, and the top's own pins are placed from a table of release 1.2's
-routed pins, so every pin of the block is where release 1.2 has it (Pins). The
-port buffers are smaller, which changes the timing models (Hand-off views), and
-the top no longer places a diode beside each partition input. The RTD
-register's valid bit clears on a loss of sync as in release 1.1 (Interface,
-Round-trip delay).
+Release 1.4 is release 1.3's design with four repairs of its function, laid out
+again on release 1.3's outlines and pins. A link that loses hyperframe sync
+before its receive switch switches receive in its first cycle out of sync, and
+its commit finishes (Specification, Table commit). A carrier enabled with
+``num = 0`` is inactive, and its beats are accepted and discarded. A register
+access whose ``reg_ack`` rises after ``rst_core_n`` is asserted ends with
+``reg_err`` (Resets). The RTL's assertions stop when ``scan_en`` rises and
+start again at the next reset. The partition holds 595,279 um2 of standard
+cells (590,738 um2 in release 1.3) and the top's own logic 576,498 um2
+(577,496 um2). The partition's pins stay where release 1.1 placed them, and the
+top's own pins are placed from a table of release 1.2's routed pins, so every
+pin of the block is where release 1.2 has it (Pins). The RTD register's valid
+bit clears on a loss of sync (Interface, Round-trip delay).
 
 Hand-off views
 --------------
@@ -98,14 +102,16 @@ those paths. Shift is timed with the netlists, the parasitics and the ``shift``
 constraints.
 
 Apart from the clocks and ``scan_en``, each input of the top meets an
-``sg13g2_buf_1`` beside its pin, or a delay cell of the hold repair at 40 of
-the baseband transmit inputs, and each output is driven by an
-``sg13g2_buf_2``. In release 1.2 the port buffers were ``sg13g2_buf_4``, and
-most baseband transmit inputs met a delay cell. The timing models and the
-abstract of release 1.3 therefore give most inputs less capacitance and every
-output a weaker drive than release 1.2's did. ``scan_en`` now drives its
-buffer tree directly and presents about 3.5 times the capacitance of release
-1.2.
+``sg13g2_buf_1`` beside its pin, or a delay cell of the hold repair at 23
+baseband transmit inputs and 2 ``bb_rx<l>_tready`` inputs, and each output is
+driven by an ``sg13g2_buf_2``. Ahead of its buffer, ``reg_rdata`` is the
+register port's answer flop gated by ``reg_err`` in an AND gate, so it reads
+zero whenever ``reg_err`` is set. In release 1.2 the port buffers were
+``sg13g2_buf_4``, and most baseband transmit inputs met a delay cell. The
+timing models and the abstract of release 1.3 therefore give most inputs less
+capacitance and every output a weaker drive than release 1.2's did.
+``scan_en`` now drives its buffer tree directly and presents about 3.5 times
+the capacitance of release 1.2.
 
 .. list-table:: Pins of the top in the slow timing model and the abstract
    (hand-off of release 1.3's run at 44cfa18 and of release 1.2's run at
@@ -142,8 +148,8 @@ Each timing view reads the sign-off extraction of its own corner. In release
 same port paths (``make port-arcs`` in the release clone at b9dde36), with no
 driving cell, ideal input slews, 10 fF loads, the 5% derates and no clock
 uncertainty on both sides. The two agreed within 8 ps. ``make signoff`` does
-not include this comparison, and it was not run on the layouts of release 1.2
-or 1.3, so the table gives release 1.0's paths and is not a measurement of the
+not include this comparison, and it was not run on the layouts of releases 1.2
+to 1.4, so the table gives release 1.0's paths and is not a measurement of the
 views handed off now.
 
 .. list-table:: Release 1.0's slow view of the top against flat timing (ns;
@@ -347,8 +353,8 @@ Every signal pin is where release 1.2 has it, on the same layer. The
 east-edge pins and the pins of ``scan_in[15:0]`` and ``scan_out[15:0]`` are
 also where release 1.1 has them. Release 1.2 had moved 660 of the other
 west-edge pins, every one within its group, so a chip that is wired to release
-1.2 keeps its wiring, and one that is wired to release 1.1 must take the
-positions from release 1.3's abstract.
+1.2 or 1.3 keeps its wiring, and one that is wired to release 1.1 must take the
+positions from release 1.4's abstract.
 
 Each link port on the east edge stands level with the partition pin that it
 serves, so a link's ports lie within its partition's span. The clock pins are
@@ -437,7 +443,7 @@ the block's ports see the edge at that mean. ``clk_reg`` is asynchronous to
 ``clk_core`` and needs no balance against it.
 
 .. list-table:: Insertion delay in ``func`` (``make clock-tree-check`` in
-   release 1.3's run at 44cfa18, means from that run's sign-off timing)
+   release 1.4's run at cd1b79e, means from that run's sign-off timing)
    :header-rows: 1
 
    * - Clock
@@ -447,45 +453,45 @@ the block's ports see the edge at that mean. ``clk_reg`` is asynchronous to
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 2.476
-     - 2.260 to 2.747
-     - 0.487
+     - 2.449
+     - 2.353 to 2.866
+     - 0.513
    * - ``clk_core``
      - typical
-     - 1.564
-     - 1.421 to 1.734
-     - 0.313
+     - 1.542
+     - 1.484 to 1.790
+     - 0.305
    * - ``clk_core``
      - fast
-     - 1.040
-     - 0.933 to 1.153
-     - 0.220
+     - 1.017
+     - 0.979 to 1.167
+     - 0.188
    * - ``clk_reg``
      - slow
-     - 1.736
-     - 1.836 to 1.844
-     - 0.008
+     - 2.352
+     - 2.485 to 2.494
+     - 0.009
    * - ``clk_reg``
      - typical
-     - 1.094
-     - 1.157 to 1.163
+     - 1.479
+     - 1.562 to 1.568
      - 0.006
    * - ``clk_reg``
      - fast
-     - 0.744
-     - 0.787 to 0.792
+     - 1.004
+     - 1.061 to 1.065
      - 0.005
 
 The mean is taken without derate, as the constraints take it. The latest
-arrivals carry the 5% late derate and cover the 29,609 ``clk_core`` registers
-of the top and the four partitions and the 86 ``clk_reg`` registers of the
+arrivals carry the 5% late derate and cover the 29,641 ``clk_core`` registers
+of the top and the four partitions and the 88 ``clk_reg`` registers of the
 register port.
 
 In ``shift`` the five groups take ``clk_test`` through a shared delay line, one
 step apart.
 
 .. list-table:: Arrival of ``clk_test`` at the registers in ``shift``, least to
-   most (``make stagger-check`` in release 1.3's run)
+   most (``make stagger-check`` in release 1.4's run)
    :header-rows: 1
 
    * - Group
@@ -495,33 +501,33 @@ step apart.
      - Fast (ns)
    * - link 0
      - 0
-     - 1.974 to 2.456
-     - 1.232 to 1.531
-     - 0.811 to 1.016
+     - 1.982 to 2.414
+     - 1.246 to 1.521
+     - 0.825 to 1.017
    * - link 1
      - 1
-     - 9.846 to 11.171
-     - 6.194 to 7.029
-     - 4.208 to 4.785
+     - 9.968 to 11.267
+     - 6.270 to 7.093
+     - 4.264 to 4.835
    * - top
      - 2
-     - 18.121 to 20.410
-     - 11.390 to 12.849
-     - 7.782 to 8.771
+     - 18.268 to 20.798
+     - 11.499 to 13.075
+     - 7.834 to 8.932
    * - link 2
      - 3
-     - 26.457 to 29.586
-     - 16.625 to 18.600
-     - 11.329 to 12.690
+     - 26.611 to 29.711
+     - 16.717 to 18.681
+     - 11.384 to 12.738
    * - link 3
      - 4
-     - 34.787 to 38.816
-     - 21.866 to 24.411
-     - 14.911 to 16.667
+     - 34.838 to 38.822
+     - 21.907 to 24.433
+     - 14.941 to 16.685
 
-The mean over the top group's registers is 19.285 ns (slow), 12.138 ns
-(typical) and 8.284 ns (fast). The smallest step between neighbouring groups is
-7.396 ns, 4.667 ns and 3.194 ns at these corners, against a floor of 3 ns.
+The mean over the top group's registers is 19.418 ns (slow), 12.223 ns
+(typical) and 8.341 ns (fast). The smallest step between neighbouring groups is
+7.560 ns, 4.753 ns and 3.230 ns at these corners, against a floor of 3 ns.
 
 Resets
 ------
@@ -541,12 +547,15 @@ The two resets can be asserted and released in any order.
    * - Reset alone
      - Effect
    * - ``rst_core_n``
-     - the core logic and the four links return to their reset state. The
-       register port answers each request with ``reg_err`` while the
-       synchronized core reset is asserted
+     - the core logic and the four links return to their reset state. An
+       access whose ``reg_ack`` rises after ``rst_core_n`` is asserted ends
+       with ``reg_err`` and a zero ``reg_rdata``, and one acknowledged earlier
+       keeps its answer
    * - ``rst_reg_n``
      - the register side returns to idle and drops ``reg_ack``, and the core
-       keeps its tables and counters
+       keeps its tables and counters. A request still raised when the reset
+       ends is served as a new one, so an access that the core made before
+       the reset is made again
    * - both
      - everything returns to its reset state
 
@@ -555,9 +564,13 @@ The core logic leaves reset at edge 2, the timer's first strobe follows edge 3,
 and word 0 of the first basic frame is at ``link<l>_tx_data`` after edge 9,
 then every 32 cycles. A request that the register port takes less than 4
 ``clk_reg`` cycles after ``rst_core_n`` rises may still be answered with
-``reg_err``. No port accepts a transfer while the logic behind it is in reset.
-In release 1.3's run ``make reset-sim`` found no control output unknown in
-844 samples after release, on the RTL and on the final netlists.
+``reg_err``. While the register side's two views of the core reset disagree,
+for a few ``clk_reg`` cycles after its assertion or release, a request waits.
+It is still acknowledged within 12 ``clk_reg`` cycles of ``reg_req`` rising
+(Specification, Register handshake). No port accepts a transfer while the logic
+behind it is in reset. In release 1.4's run ``make reset-sim`` found no control
+output unknown in 844 samples after release, on the RTL and on the final
+netlists.
 
 Inside the block, an assertion reaches the synchronizers, and in the test modes
 every flop, within 8.0 ns of the pin. There is no removal check. In
@@ -567,7 +580,7 @@ every flop, within 8.0 ns of the pin. There is no removal check. In
 minimum length in between. A register request that is present at the first
 rising ``clk_reg`` edge after the release of ``rst_reg_n`` is then taken at
 that edge, two edges earlier than in ``func``. Both resets are held high in
-shift. In release 1.3's run the testbench run ``test=capture_reset`` of
+shift. In release 1.4's run the testbench run ``test=capture_reset`` of
 ``make sim`` passed on the RTL. The first access after a register reset was
 acknowledged 6 ``clk_reg`` edges after the release in ``capture`` and 8 in
 ``func``.
@@ -634,31 +647,31 @@ ports, or the times must be corrected by the difference.
    * - link 0
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - 0
-     - 1,509, 1,509, 1,509, 1,508
+     - 1,511, 1,511, 1,511, 1,510
      - 30 ns
      - 30 ns
    * - link 1
      - ``scan_in[7:4]``, ``scan_out[7:4]``
      - 1
-     - 1,509, 1,509, 1,509, 1,508
+     - 1,511, 1,511, 1,511, 1,510
      - 30 ns
      - 30 ns
    * - top
      - ``scan_in[19:16]``, ``scan_out[19:16]``
      - 2
-     - 1,813, 1,813, 1,811, 86
+     - 1,813, 1,813, 1,811, 88
      - 30 ns
      - 35 ns
    * - link 2
      - ``scan_in[11:8]``, ``scan_out[11:8]``
      - 3
-     - 1,509, 1,509, 1,509, 1,508
+     - 1,511, 1,511, 1,511, 1,510
      - 6 ns
      - 4 ns, in the next period
    * - link 3
      - ``scan_in[15:12]``, ``scan_out[15:12]``
      - 4
-     - 1,509, 1,509, 1,509, 1,508
+     - 1,511, 1,511, 1,511, 1,510
      - 6 ns
      - 8 ns, in the next period
 
@@ -667,15 +680,15 @@ by the delayed edge of its own period. A strobe reads the state after the edge
 that it is counted from. The delay line grows by 2.1 to 2.4 times from the fast
 to the slow corner, so no single drive time serves all groups. The functional
 clock of the top's last chain (``scan_in[19]``) is ``clk_reg``, and of every
-other chain ``clk_core``. The chain lengths are those of the chain-order files
-(``LEVEL_chain_order.txt`` in the hand-off of release 1.3's run). The longest
-chain takes 1,813 shifts, 72.52 us at 25 MHz. In release 1.3's run ``make
-scan-sim`` shifted 15 loads through all 20 chains of the top's final netlist
-in five cases: slow and fast delays with and without the 5% derates, and the
-fast corner with the clock network's delays 5% late and all others 5% early.
-In each case it read every one of the 29,663 flops after each load at the
-position that the chain-order file gives it, with no mismatch at the 550,517
-strobes and no wrong flop.
+other chain ``clk_core``. The chain lengths are those of release 1.4's
+chain-order files, which the hand-off holds as ``LEVEL_chain_order.txt``. The
+longest chain takes 1,813 shifts, 72.52 us at 25 MHz. In release 1.4's run
+``make scan-sim`` shifted 15 loads through all 20 chains of the top's final
+netlist in five cases: slow and fast delays with and without the 5% derates,
+and the fast corner with the clock network's delays 5% late and all others 5%
+early. In each case it read every one of the 29,697 flops after each load at
+the position that the chain-order file gives it, with no mismatch at the
+550,483 strobes and no wrong flop.
 
 Port budgets
 ------------
@@ -743,13 +756,13 @@ In ``shift`` the budgets count from the mean arrival of ``clk_test`` at the
 top group's registers. The scan ports' budgets are the tester's times less a
 slow-corner mean of 19.3 ns, 0.3 ns inside the tester's window of 2 ns. The
 ``shift`` constraints time each corner with the tester's times less that
-corner's own mean, widened where needed to hold the budget. In release 1.3's
-run the slow corner's mean is 19.285 ns, so each scan budget lies 0.285 ns
-inside the window timed at that corner at one end and 0.315 ns at the other.
+corner's own mean, widened where needed to hold the budget. In release 1.4's
+run the slow corner's mean is 19.418 ns, so each scan budget lies 0.418 ns
+inside the window timed at that corner at one end and 0.182 ns at the other.
 The functional ports are held steady and take the top group's windows.
 
 .. list-table:: ``shift`` (``clk_test``, 40 ns; last column from the
-   ``slow_1p08V_125C`` constraints of release 1.3's run)
+   ``slow_1p08V_125C`` constraints of release 1.4's run)
    :header-rows: 1
 
    * - Ports
@@ -759,27 +772,27 @@ The functional ports are held steady and take the top group's windows.
    * - ``scan_in[7:0]``, ``scan_in[19:16]``
      - 10.0 to 11.4
      -
-     - 9.72 to 11.72
+     - 9.58 to 11.58
    * - ``scan_in[15:8]``
      - 26.0 to 27.4
      -
-     - 25.72 to 27.72
+     - 25.58 to 27.58
    * - ``scan_out[7:0]``
      -
      - 28.6 to 30.0
-     - 28.28 to 30.28
+     - 28.42 to 30.42
    * - ``scan_out[19:16]``
      -
      - 23.6 to 25.0
-     - 23.28 to 25.28
+     - 23.42 to 25.42
    * - ``scan_out[11:8]``
      -
      - 14.6 to 16.0
-     - 14.28 to 16.28
+     - 14.42 to 16.42
    * - ``scan_out[15:12]``
      -
      - 10.6 to 12.0
-     - 10.28 to 12.28
+     - 10.42 to 12.42
    * - ``bb_*``, ``link*``, ``reg_*``
      - 8.5 to 22.0
      - 13.0 to 26.5
@@ -794,8 +807,8 @@ chains shifting at 25 MHz). The activity comes from simulation without cell
 delays, so glitch power is left out. The top counts each partition at the
 figure of a partition run. ``capture`` has no figure.
 
-.. list-table:: Power (``power`` check of the sign-off, release 1.3's run at
-   44cfa18)
+.. list-table:: Power (``power`` check of the sign-off, release 1.4's run at
+   cd1b79e)
    :header-rows: 1
 
    * - Level
@@ -803,22 +816,19 @@ figure of a partition run. ``capture`` has no figure.
      - ``shift`` (mW)
      - Run
    * - ``iqf_link``, one copy
-     - 31.69
-     - 11.17
+     - 32.03
+     - 11.07
      - ``make signoff``, ``make signoff-shift``
    * - ``iqf_top`` with the four partitions
-     - 142.77
-     - 56.42
-     - ``make signoff`` with each partition at 31.69 mW, ``make
-       signoff-shift`` with each partition at 11.172 mW
+     - 143.33
+     - 55.59
+     - ``make signoff`` with each partition at 32.03 mW, ``make
+       signoff-shift`` with each partition at 11.065 mW
 
-The release run's top counted each partition in shift at release 1.2's
-10.885 mW and gave 55.27 mW. Its configuration now holds the partition's own
-11.172 mW, which ``make signoff-shift`` compares with the partition's run, and
-the top's shift configuration was run again on the release's layout
-(``runs/release_1_3.rst``), which gave the 56.42 mW above and the shift drop
-below. At 1.2 V the block draws 119 mA in ``func`` and 47 mA in ``shift``,
-149 mA and 59 mA at 1.25 times the load.
+The top's shift configuration holds the partition's own shift figure, which
+``make signoff-shift`` compares with the partition's run before it runs the
+top. At 1.2 V the block draws 119 mA in ``func`` and 46 mA in ``shift``, 149 mA
+and 58 mA at 1.25 times the load.
 
 The static drop of a rail may reach 2% at 1.25 times the larger load, which is
 ``func``. The top and the partition each have 0.8% at the measured load, which
@@ -828,8 +838,7 @@ scales with the load, and the figures at 1.25 times the load are those
 measured, multiplied by 1.25.
 
 .. list-table:: Static drop, percent of 1.2 V (sign-off ``ir`` and
-   ``make signoff-shift`` in release 1.3's run, the top's ``shift`` row from
-   its shift configuration run again with 11.172 mW a partition)
+   ``make signoff-shift`` in release 1.4's run)
    :header-rows: 1
 
    * - Level
@@ -840,35 +849,35 @@ measured, multiplied by 1.25.
      - Allowance at 1.25 times
    * - ``iqf_top``
      - ``func``
-     - 0.47
-     - 0.69
-     - 0.87
+     - 0.44
+     - 0.66
+     - 0.83
      - 1.0
    * - ``iqf_link``
      - ``func``
-     - 0.15
+     - 0.12
      - 0.04
-     - 0.19
+     - 0.15
      - 1.0
    * - ``iqf_top``
      - ``shift``
-     - 0.29
-     - 0.44
-     - 0.55
+     - 0.27
+     - 0.42
+     - 0.53
      - 1.0
    * - ``iqf_link``
      - ``shift``
-     - 0.03
      - 0.02
+     - 0.01
      - 0.03
      - 1.0
 
 From a tap to a cell in a partition the drop is at most the sum of both
-levels, 0.62% on ``VDD`` and 0.74% on ``VSS`` in ``func``, or 0.77% and 0.92%
-(11.1 mV) of the 2% at 1.25 times the load. The worst points of the top in
-``func`` lie in the strip 2,317 to 2,419 um from the south edge, beside the
-register and clock pins on the west edge and just south of them. The maps are
-in the hand-off.
+levels, 0.55% on ``VDD`` and 0.70% on ``VSS`` in ``func``, or 0.69% and 0.88%
+(10.6 mV) of the 2% at 1.25 times the load. The worst points of the top in
+``func`` are in the strip of the top's logic, 2,344 um (``VDD``) and 2,196 um
+(``VSS``) from the south edge, south of the register and clock pins on the west
+edge. The maps are in the hand-off.
 
 Not checked at block level
 --------------------------
@@ -900,8 +909,8 @@ Not checked at block level
      - the chip's DRC on the merged GDS covers the block whole
    * - stagger with the derate of the shared delay line
      - steps are measured with that derate taken out, as for a common clock
-       path. With it left in, the fast corner's steps are 2.22 to 3.19 ns
-       in release 1.3's run
+       path. With it left in, the fast corner's steps are 2.20 to 3.25 ns
+       in release 1.4's run
      - time shift with the shared line as a common path
    * - the mixed derate case in the shift simulation
      - the chains are simulated with every delay late at slow, every delay
@@ -915,17 +924,16 @@ Not checked at block level
        at 0 and the timer would take the gates as closed
      - apply the same setting, which the ``shift`` constraints carry
    * - power of the partitions inside the top
-     - taken from the partition runs, in ``shift`` from release 1.2's
-       partition run (Power and static drop)
+     - taken from the partition runs (Power and static drop)
      - treat the top's figures as estimates
    * - flat against hierarchical timing
      - the top is signed off on the partition's timing views, which may be up
        to 0.02 ns optimistic against flat timing (``make flat-hierarchy``
        compares ``func`` at slow, typical and fast, and ``capture`` and
        ``shift`` at slow and fast). The resets' latency-free assertion bound
-       into the partitions in ``capture`` and ``shift`` is read 1.25 to
-       1.31 ns optimistic through the views at the slow corner in release
-       1.3's run, and is bounded by flat timing instead
+       into the partitions in ``capture`` and ``shift`` is read 1.01 to
+       1.19 ns optimistic through the views at the slow corner in release
+       1.4's run, and is bounded by flat timing instead
      - keep 0.02 ns of margin on paths that the chip times through the
        block's own views, and time a latency-free bound into the block with
        flat timing or without the block's clock insertion

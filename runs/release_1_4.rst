@@ -121,9 +121,15 @@ Every line below is the run's own output (``signoff.log`` of the clone).
    * - ``make reset-sim``
      - 844 samples after release, 0 with unknown bits, RTL and final netlists
        of both levels
-   * - ``make scan-sim`` (partition)
-     - 4 chains, 6,043 flops, 78,577 strobes and 78,559 reads, no mismatch,
-       slow and fast, with and without derates, and fast with split derates
+   * - ``make scan-sim``
+     - partition: 4 chains, 6,043 flops, 78,577 strobes and 78,559 reads;
+       top with its partitions: 20 chains, 29,697 flops read after each of 15
+       loads, 550,483 strobes and 445,455 reads; no mismatch, slow and fast,
+       with and without derates, and fast with split derates
+   * - ``make partition-latency``
+     - the top's table equals the routed partition's latencies (slow 1.334,
+       1.425, 1.482 ns; fast 0.574, 0.611, 0.638 ns); the table shifted by
+       0.05 ns fails
    * - ``make rtd-formal``
      - the proof and its cover pass, and the bad copy fails
    * - ``make sim``
