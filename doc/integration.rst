@@ -41,7 +41,7 @@ top's files come from ``build/iqf_top`` and its sign-off run under
 ``build/signoff``, and the manifest names that database and run as their
 source. It copies a layout only together with the sign-off run that passed
 it. The DEF and GDS must carry the hashes that the run recorded, and each
-mode's constraints must be the ones the run read. In release 1.3's run it wrote
+mode's constraints must be the ones the run read. In release 1.4's run it wrote
 25 files for each level. The chip needs the views of ``iqf_top``. Those of
 ``iqf_link`` serve flat analysis of the block, because the top's netlist
 instantiates the partition and its SPEF stops at the partition's pins.
@@ -110,8 +110,11 @@ zero whenever ``reg_err`` is set. In release 1.2 the port buffers were
 ``sg13g2_buf_4``, and most baseband transmit inputs met a delay cell. The
 timing models and the abstract of release 1.3 therefore give most inputs less
 capacitance and every output a weaker drive than release 1.2's did.
-``scan_en`` now drives its buffer tree directly and presents about 3.5 times
-the capacitance of release 1.2.
+``scan_en`` drives its buffer tree directly. In release 1.4's slow timing
+model (hand-off of its run at cd1b79e) ``scan_en`` presents 34.7 fF and
+``clk_core``, ``clk_reg`` and ``clk_test`` 84.1, 3.5 and 42.5 fF, and no
+other input more than 6.5 fF; the other rows of the table below were not read
+again from release 1.4's views.
 
 .. list-table:: Pins of the top in the slow timing model and the abstract
    (hand-off of release 1.3's run at 44cfa18 and of release 1.2's run at
@@ -899,7 +902,7 @@ Not checked at block level
        higher metal joins. The top places no diode beside the partitions'
        inputs, and its router and antenna repair take the gate area behind
        each partition input and the diffusion of each partition output from
-       the partition's abstract. In release 1.3's run the deck found no marker
+       the partition's abstract. In release 1.4's run the deck found no marker
        over 31 rules
      - run the kit's deck on the chip's GDS, with the antenna data of the
        block's pins in the abstract given to the chip's router

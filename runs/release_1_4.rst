@@ -8,15 +8,17 @@ with release 1.3's flow, outlines and pins.
 
 A fresh clone of cd1b79e, with the locked limits beside it, an empty build
 folder and an empty home folder, ran ``make signoff RECORD=--record
-CHECK_JOBS=5`` on this machine from 21:16 on 27 December. When this record
-was written, at 00:35, it had passed everything listed below and was still
-running the top's scan shift simulations, the stricter antenna deck, the
-partition latency check, the hand-off and the last negative cases. The
-partition's whole
+CHECK_JOBS=5`` on this machine from 21:16 on 27 December to 01:00 on 28
+December, 223 minutes, and ended with status 0. The partition's whole
 sign-off (SIGNOFF PASS, to 22:20) and the top's (22:59) followed the
 layouts, then the shift configurations, the IR maps, every project check with
-its negative cases, the bench in the simulator and the hand-off. The two
-``signoff run --release`` runs below shared the machine with it from 22:52.
+its negative cases, the bench in the simulator and the hand-off, which wrote
+25 files for each level. The stricter antenna deck on the top's GDS was the
+last check to end. The two ``signoff run --release`` runs below and a CI run
+shared the machine with it from 22:52 to 00:15. The clone's only changes after
+the run are the renewed ``runs/signoff.csv`` and the IR maps, which are
+committed beside this record; the routed pictures were drawn from the
+development build's identical layouts.
 
 In the same clone, after each level's whole run, ``signoff run --release``
 passed on the partition (``SIGNOFF PASS iqf_link: 30 passed``, the record
@@ -135,7 +137,7 @@ Every line below is the run's own output (``signoff.log`` of the clone).
    * - ``make sim``
      - 22 runs pass: the locked bench's 13, the capture reset run and the
        repair bench's 8
+   * - ``make antenna-strict``
+     - no marker over 31 rules on the top's GDS
 
-The negative cases that had ended (IR maps, flat timing,
-flat hierarchy, clock tree, stagger, reset, chain order, scan SDF and the RTD
-proof's bad copy) each failed on their bad input as they must.
+Every negative case of the project checks failed on its bad input as it must.

@@ -99,5 +99,5 @@ iqf_top,release_1_3,2026-12-27,44cfa18,signoff,+0.472,0.00,+0.042,0,0,577496,"sa
 iqf_link,repairs_first_regport,2026-12-27,eba56f8+,finish,+0.510,0.00,+0.079,,n/a,595279,"repaired partition RTL; hold cells 1296 (804 added after global routing, 197 post-route; 404 in 1.3); flow figures; area from sign-off placement"
 iqf_top,repairs_first_regport,2026-12-27,eba56f8+,finish,+0.940,0.00,+0.050,,n/a,573110,"register side's core reset view cleared at once with core_down; locked bench test=resets failed (a write answered with reg_err took effect) until core_down lost its register reset; then the partition's gatesim test=corners failed on the final netlist; flow figures"
 iqf_top,repairs_second_regport,2026-12-27,f3727be,signoff,+0.098,0.00,+0.025,,0,576498,"two views of the core reset; development build; SIGNOFF 29 passed, failed levels and record only (the partition's whole run and the old record); hold cells 920"
-iqf_link,release_1_4,2026-12-27,cd1b79e,signoff,+0.430,0.00,+0.074,0,0,595279,"release 1.4: fresh-clone make signoff with the locked limits beside it; SIGNOFF PASS 29 checks with lock and goals; power 32.03 mW; shift 11.065 mW; hold cells 1296; --release PASS 30 checks in the same clone"
-iqf_top,release_1_4,2026-12-27,cd1b79e,signoff,+0.098,0.00,+0.025,0,0,576498,"same run; SIGNOFF PASS 30 checks with lock levels and goals; power with partitions 143.33 mW; shift 55.59 mW; hold cells 920; --release PASS 31 checks in the same clone"
+iqf_link,release_1_4,2026-12-27,cd1b79e,signoff,+0.430,0.00,+0.074,0,0,595279,"release 1.4: fresh-clone make signoff with the locked limits beside it; 223 min; status 0; SIGNOFF PASS 29 checks with lock and goals; power 32.03 mW; shift 11.065 mW; hold cells 1296; --release PASS 30 checks in the same clone"
+iqf_top,release_1_4,2026-12-27,cd1b79e,signoff,+0.098,0.00,+0.025,0,0,576498,"same run; SIGNOFF PASS 30 checks with lock levels and goals; power with partitions 143.33 mW; shift 55.59 mW; hold cells 920; every project check passed; hand-off 25 files a level; --release PASS 31 checks in the same clone"
