@@ -582,10 +582,13 @@ every flop, within 8.0 ns of the pin. There is no removal check. In
 ``clk_core`` and ``clk_reg`` are stopped low, and runs both clocks for the
 minimum length in between. A register request that is present at the first
 rising ``clk_reg`` edge after the release of ``rst_reg_n`` is then taken at
-that edge, two edges earlier than in ``func``. Both resets are held high in
+that edge, two edges earlier than in ``func``, once two ``clk_reg`` edges have
+passed since the release of ``rst_core_n``. After a release of both together it
+is taken at the third edge, as in ``func``. Both resets are held high in
 shift. In release 1.4's run the testbench run ``test=capture_reset`` of
-``make sim`` passed on the RTL. The first access after a register reset was
-acknowledged 6 ``clk_reg`` edges after the release in ``capture`` and 8 in
+``make sim`` passed on the RTL. The first access after a register reset alone,
+with ``rst_core_n`` released earlier, was acknowledged 6 ``clk_reg`` edges
+after the release in ``capture`` and 8 in
 ``func``.
 
 Test

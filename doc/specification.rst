@@ -558,9 +558,10 @@ the ports. In capture a reset is therefore asserted and released only while
 ``clk_core`` and ``clk_reg`` are stopped low, and is held for its minimum
 length with both clocks running. A register-port request that is present at
 the first rising ``clk_reg`` edge after the release of ``rst_reg_n`` is taken at
-that edge, two edges earlier than in ``func``, and is acknowledged as a request
-to an idle port is. The core likewise leaves reset at edge 0, so word 0 of the
-first frame is at ``link_tx_data`` after edge 7.
+that edge, two edges earlier than in ``func``, once two ``clk_reg`` edges have
+passed since the release of ``rst_core_n``. After a release of both together it
+is taken at the third edge, as in ``func``. The core likewise leaves reset at
+edge 0, so word 0 of the first frame is at ``link_tx_data`` after edge 7.
 
 Test
 ----

@@ -108,3 +108,28 @@ machine, gave release 1.3's 404 hold cells exactly. The top's table of
 partition latencies was renewed from the repaired partition (``make
 partition-latency``). The figures of the development build, which the release
 run repeats, are in ``runs/release_1_4.rst``.
+
+First request after a release of both resets in capture
+--------------------------------------------------------
+
+The second register port gates a new request with ``u_core_up_sync``, which
+the core reset clears at once and whose two ``clk_reg`` stages ``test_mode``
+does not bypass. After a release of ``rst_reg_n`` and ``rst_core_n`` in the
+same stop of the clocks in ``capture``, a request present at the first
+``clk_reg`` edge therefore waits two edges, as in ``func``; after a release of
+``rst_reg_n`` alone it is taken at the first edge. The specification's Modes
+paragraph and the integration notes' Resets section had said the first edge
+without the condition, and now give both cases.
+
+The run behind the change, on the RTL of release 1.4 (cd1b79e) on 28
+December: a copy of the locked bench's ``iqf_tb_test_reset.sv``, outside the
+tree, that also drops and raises ``rst_core_n`` with ``rst_reg_n`` in its
+capture register resets, run as ``make sim`` runs ``test=capture_reset`` at
+``NUM_CARRIERS`` 8. Every first access after such a release was acknowledged
+8 ``clk_reg`` edges after it, in ``capture`` as in ``func`` (``first access
+after a register reset: 8 clk_reg edges in func, 8 to 8 in capture``); the
+copy's capture check failed at those accesses and its link checks, which do
+not expect the added core resets, failed too (902 errors); the run ended in
+``BENCH FAIL``, as expected of the copy. The committed bench, which
+releases ``rst_reg_n`` alone, gives 6 and 8 (release 1.4's run). Nothing in the
+RTL, the benches or the layout changed, and no layout was run.
