@@ -104,45 +104,58 @@ constraints.
 Apart from the clocks and ``scan_en``, each input of the top meets an
 ``sg13g2_buf_1`` beside its pin, or a delay cell of the hold repair at 23
 baseband transmit inputs and 2 ``bb_rx<l>_tready`` inputs, and each output is
-driven by an ``sg13g2_buf_2``. Ahead of its buffer, ``reg_rdata`` is the
-register port's answer flop gated by ``reg_err`` in an AND gate, so it reads
-zero whenever ``reg_err`` is set. In release 1.2 the port buffers were
-``sg13g2_buf_4``, and most baseband transmit inputs met a delay cell. The
-timing models and the abstract of release 1.3 therefore give most inputs less
-capacitance and every output a weaker drive than release 1.2's did.
-``scan_en`` drives its buffer tree directly. In release 1.4's slow timing
-model (hand-off of its run at cd1b79e) ``scan_en`` presents 34.7 fF and
-``clk_core``, ``clk_reg`` and ``clk_test`` 84.1, 3.5 and 42.5 fF, and no
-other input more than 6.5 fF; the other rows of the table below were not read
-again from release 1.4's views.
+driven by an ``sg13g2_buf_2`` (release 1.4's netlist in the hand-off of its run
+at cd1b79e). Ahead of its buffer, ``reg_rdata`` is the register port's answer
+flop gated by ``reg_err`` in an AND gate, so it reads zero whenever ``reg_err``
+is set. In release 1.2 the port buffers were ``sg13g2_buf_4``, and most
+baseband transmit inputs met a delay cell. The timing models and the abstract
+of releases 1.3 and 1.4 therefore give most inputs less capacitance and every
+output a weaker drive than release 1.2's did. ``scan_en`` drives its buffer
+tree directly.
+
+The table's release 1.4 column was written by ``make pin-figures`` from
+the slow timing model and the abstract in the hand-off of release 1.4's run at
+cd1b79e. It reads each input's ``capacitance`` attribute, and the output delay
+per pF from the clock-to-output tables at their smallest input transition,
+interpolated between 10 and 100 fF, over all outputs. Every input has a gate
+area and every output a diffusion area in the abstract. The columns of releases
+1.3 and 1.2 are the figures given with those releases and were not read again.
 
 .. list-table:: Pins of the top in the slow timing model and the abstract
-   (hand-off of release 1.3's run at 44cfa18 and of release 1.2's run at
-   8646a86)
+   (hand-off of release 1.4's run at cd1b79e, of release 1.3's run at 44cfa18
+   and of release 1.2's run at 8646a86)
    :header-rows: 1
 
    * - Figure
+     - Release 1.4
      - Release 1.3
      - Release 1.2
    * - input capacitance, all but the clocks and ``scan_en``
+     - 1.9 to 6.5 fF
      - 1.7 to 6.3 fF
      - 1.5 to 28.1 fF
    * - input capacitance of ``clk_core``, ``clk_reg``, ``clk_test``
+     - 84.1, 3.5, 42.5 fF
      - 59.1, 5.5, 40.5 fF
      - 83.2, 6.3, 46.6 fF
    * - input capacitance of ``scan_en``
+     - 34.7 fF
      - 151.3 fF
      - 43.7 fF
    * - output delay added per pF of load, 10 to 100 fF
+     - 2.27 to 2.40 ns
      - 2.3 ns
      - 1.3 ns
    * - output maximum load
      - 0.6 pF
+     - 0.6 pF
      - 1.2 pF
    * - gate area behind an input
      - 0.11 to 2.18 um2
+     - 0.11 to 2.18 um2
      - 0.11 to 3.08 um2
    * - diffusion area of an output
+     - 0.71 um2
      - 0.71 um2
      - 1.41 um2
 

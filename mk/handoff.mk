@@ -95,6 +95,13 @@ $(HANDOFF_WORK)/iqf_link/views.pass: $(HANDOFF_WORK)/iqf_link/views.stamp script
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
 	@for level in $(LEVELS); do echo "$$level: $$(($$(wc -l < $(HANDOFF)/$$level/MANIFEST.txt) - 1)) files in $(HANDOFF)/$$level"; done
 
+# figures of the top's pins for the integration notes, from the handed-off slow view and abstract
+.PHONY: pin-figures
+pin-figures: $(HANDOFF)/iqf_top/MANIFEST.txt scripts/pin_figures.py
+	$(PYTHON) scripts/pin_figures.py --lib $(HANDOFF)/iqf_top/iqf_top_slow.lib --lef $(HANDOFF)/iqf_top/iqf_top.lef \
+	  --clocks $(CLOCKS_iqf_top) > $(HANDOFF)/pin_figures.txt
+	cat $(HANDOFF)/pin_figures.txt
+
 # each bad input must fail the hand-off with its own message: $(call handoff_negative,NAME,COMMAND,MESSAGE)
 HANDOFF_NEGATIVE := $(HANDOFF_WORK)/negative
 
