@@ -141,3 +141,20 @@ Every line below is the run's own output (``signoff.log`` of the clone).
      - no marker over 31 rules on the top's GDS
 
 Every negative case of the project checks failed on its bad input as it must.
+
+Documents after the release
+---------------------------
+
+The commits after cd1b79e change documents, run records and the generator
+of the integration notes' pin table (``make pin-figures``), and nothing that
+synthesis, layout, the benches or the sign-off read. On 28 December the
+development build ran ``make signoff CHECK_JOBS=4`` at a7d8fbc from 02:59 to
+06:06 (187 minutes, CI beside it for 16) and ended with status 0: SIGNOFF PASS
+iqf_link (30 checks), SIGNOFF PASS iqf_top (31 checks), every project check
+passed and every negative case failed on its bad input, the simulator passed
+22 runs, and the hand-off wrote 25 files a level. Both levels' DEF and GDS
+equal release 1.4's to the byte (link 6e9d94408cd13ca5 and 2fec07b5425aad07,
+top bc5200041c800bc6 and c5ee247704f4e9c0, first 16 digits of SHA-256). ``make
+pin-figures`` on that hand-off printed the table's release 1.4 column. ``bash
+.ci/run`` passed on a fresh clone of a7d8fbc with an empty home in 16
+minutes.

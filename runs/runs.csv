@@ -101,3 +101,5 @@ iqf_top,repairs_first_regport,2026-12-27,eba56f8+,finish,+0.940,0.00,+0.050,,n/a
 iqf_top,repairs_second_regport,2026-12-27,f3727be,signoff,+0.098,0.00,+0.025,,0,576498,"two views of the core reset; development build; SIGNOFF 29 passed, failed levels and record only (the partition's whole run and the old record); hold cells 920"
 iqf_link,release_1_4,2026-12-27,cd1b79e,signoff,+0.430,0.00,+0.074,0,0,595279,"release 1.4: fresh-clone make signoff with the locked limits beside it; 223 min; status 0; SIGNOFF PASS 29 checks with lock and goals; power 32.03 mW; shift 11.065 mW; hold cells 1296; --release PASS 30 checks in the same clone"
 iqf_top,release_1_4,2026-12-27,cd1b79e,signoff,+0.098,0.00,+0.025,0,0,576498,"same run; SIGNOFF PASS 30 checks with lock levels and goals; power with partitions 143.33 mW; shift 55.59 mW; hold cells 920; every project check passed; hand-off 25 files a level; --release PASS 31 checks in the same clone"
+iqf_link,docs_1_4,2026-12-28,a7d8fbc,signoff,+0.430,0.00,+0.074,0,0,595279,documents only after release 1.4; development build make signoff status 0 in 187 min; SIGNOFF PASS 30 checks; DEF and GDS equal release 1.4
+iqf_top,docs_1_4,2026-12-28,a7d8fbc,signoff,+0.098,0.00,+0.025,0,0,576498,same run; SIGNOFF PASS 31 checks; project checks and 22 simulator runs passed; DEF and GDS equal release 1.4; make pin-figures gave the integration notes pin table
