@@ -37,13 +37,13 @@ sdc = ["flow/sdc/iqf_link_capture.sdc"]
 name = "shift"
 sdc = ["flow/sdc/iqf_link_shift.sdc"]
 
-# The repair runs at the top's ports around the partition: a receive switch on a loss of sync, a
-# carrier enabled with num = 0, a core reset through a register access, and the RTL's assertions
-# through shift and capture.
+# The repair bench's runs at the top's ports around the partition: a receive switch on a loss of
+# sync, a carrier enabled with num = 0, blocks of beats for one carrier into full rings, a core reset
+# through a register access, and the RTL's assertions through shift and capture.
 [[extra_bench]]
 top = "iqf_tb_repairs"
 files = ["rtl/iqf_sync.sv", "rtl/iqf_clock_mux.sv", "rtl/iqf_clock_delay.sv", "rtl/iqf_shift_gate.sv", "rtl/iqf_axis_slice.sv", "rtl/iqf_reg_port.sv", "rtl/iqf_carrier_config.sv", "rtl/iqf_frame_timer.sv", "rtl/iqf_rtd.sv", "rtl/iqf_test_clocks.sv", "rtl/iqf_top.sv", "$build/bench/model/iqf_model_pkg.sv", "$build/bench/tb/iqf_tb_pkg.sv", "$build/bench/tb/iqf_tb_repairs.sv"]
-plusargs = ["+test=sync_loss_commit", "+test=zero_num_carrier", "+test=reset_answer", "+test=shift_assertions"]
+plusargs = ["+test=sync_loss_commit", "+test=zero_num_carrier", "+test=full_ring_bursts", "+test=reset_answer", "+test=shift_assertions"]
 
 # ports: the top's buffers and shift gates face them, sized by the top's repair like its own port buffers
 [[timing.port]]

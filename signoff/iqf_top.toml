@@ -36,9 +36,10 @@ top = "iqf_tb_test_reset"
 files = ["$build/bench/model/iqf_model_pkg.sv", "$build/bench/tb/iqf_tb_pkg.sv", "$build/bench/tb/iqf_tb_test_reset.sv"]
 plusargs = ["+test=capture_reset"]
 
-# The repair runs: a receive switch on a loss of sync, a carrier enabled with num = 0, a core reset
-# through a register access, and the RTL's assertions through shift and capture.
+# The repair bench's runs: a receive switch on a loss of sync, a carrier enabled with num = 0, blocks
+# of beats for one carrier into full rings, a core reset through a register access, and the RTL's
+# assertions through shift and capture.
 [[extra_bench]]
 top = "iqf_tb_repairs"
 files = ["$build/bench/model/iqf_model_pkg.sv", "$build/bench/tb/iqf_tb_pkg.sv", "$build/bench/tb/iqf_tb_repairs.sv"]
-plusargs = ["+test=sync_loss_commit", "+test=zero_num_carrier", "+test=reset_answer", "+test=shift_assertions"]
+plusargs = ["+test=sync_loss_commit", "+test=zero_num_carrier", "+test=full_ring_bursts", "+test=reset_answer", "+test=shift_assertions"]

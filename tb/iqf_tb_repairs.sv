@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Four runs beside the locked bench, chosen with +test=.
+// Five runs beside the locked bench, chosen with +test=.
 //
 // sync_loss_commit follows the specification's Table commit and Sync state machine. Link 0 commits
 // new tables in sync with a 3,000-cycle loop, and its fiber is cut 40 cycles after the transmit
@@ -16,6 +16,13 @@
 // every cycle, three in four for carrier 0. The port must never wait longer than the bound for a
 // full ring, carrier 1 must stay primed with no underrun counted, and its samples must come back
 // intact. Commits on link 2 check that such a container ends at its pos.
+//
+// full_ring_bursts follows the specification's Ingress. Every link is offered a beat in every cycle,
+// in blocks of consecutive beats for one carrier, more than its table takes, so that its rings fill
+// and the beats of a block wait behind their own carrier's full ring. Every container must carry the
+// samples that the port took, in order; none may go empty once every carrier is primed; the port
+// must wait inside a block on every link and never longer than the bound for a full ring; and the
+// samples must come back intact at bb_rx.
 //
 // reset_answer follows the specification's Resets and Register handshake. rst_core_n is asserted at
 // a sweep of times through a read of ID, a TX table write and a COMMIT. An access acknowledged
@@ -201,6 +208,10 @@ module iqf_tb_repairs;
   logic [7:0]  rx_k_next [LINKS];
   bit          pattern_on [LINKS];
   longint      pattern_beats [LINKS];
+  int          block_beats [LINKS];
+  int          block_carriers [LINKS];
+  int          last_dest [LINKS];
+  longint      block_waits [LINKS];
   bit          sink_hold [LINKS];
   bit          rx_ready [LINKS];
   logic        rx_held [LINKS];
@@ -273,6 +284,7 @@ module iqf_tb_repairs;
     longint      source_cycle;
     bit          is_word0;
     logic [72:0] word;
+    longint      accepted;
     tx_data = link_tx_data[l];
     tx_k = link_tx_k[l];
     e = edge_index - 1;
@@ -316,10 +328,18 @@ module iqf_tb_repairs;
     // source, and the fixed pattern of beats where it is on
     if (bb_tx_tvalid[l] === 1'b1 && $isunknown(bb_tx_tready[l]))
       fail($sformatf("link %0d: bb_tx_tready is unknown", l));
+    // a wait that starts on a beat for the carrier of the beat taken before it
+    if (lk[l].beat_valid && bb_tx_tready[l] === 1'b0 && lk[l].stall == 0 && int'(lk[l].beat_dest) == last_dest[l])
+      block_waits[l]++;
+    accepted = lk[l].beats_accepted;
     lk[l].source_cycle(t, bb_tx_tready[l]);
+    if (lk[l].beats_accepted != accepted) last_dest[l] = int'(lk[l].beat_dest);
     if (pattern_on[l] && !lk[l].beat_valid) begin
       lk[l].beat_valid = 1;
-      lk[l].beat_dest = (pattern_beats[l] % 4 == 3) ? 4'd1 : 4'd0;
+      if (block_beats[l] > 0)
+        lk[l].beat_dest = 4'((pattern_beats[l] / block_beats[l]) % block_carriers[l]);
+      else
+        lk[l].beat_dest = (pattern_beats[l] % 4 == 3) ? 4'd1 : 4'd0;
       lk[l].beat_data = {random_sample(), random_sample()};
       lk[l].beat_user = 0;
       pattern_beats[l]++;
@@ -938,6 +958,77 @@ module iqf_tb_repairs;
     expect_pending(2, 3'b000);
   endtask
 
+  // blocks of beats for one carrier into full rings
+
+  // each link's table and the length of its blocks, over the carriers it enables
+  function automatic table_t burst_table(int l);
+    table_t t;
+    t = empty_table();
+    case (l)
+      0: for (int c = 0; c < 8; c++) t[c] = make_entry(15, 180 * c, 6, 1);
+      1: for (int c = 0; c < 8; c++) t[c] = make_entry(13, 180 * c + 5, 5, 1);
+      2: begin
+        t[0] = make_entry(16, 0, 8, 1);
+        t[1] = make_entry(16, 300, 8, 1);
+      end
+      default: for (int c = 0; c < 4; c++) t[c] = make_entry(14, 400 * c, 7, 1);
+    endcase
+    return t;
+  endfunction
+
+  task automatic run_full_ring_bursts();
+    table_t tables [LINKS];
+    int blocks [LINKS];
+    int used [LINKS];
+    longint beats_from [LINKS];
+    longint waits_from [LINKS];
+    longint carried_from [LINKS];
+    longint carried_to;
+    blocks = '{4, 3, 8, 2};
+    used = '{8, 8, 2, 4};
+    deadline = 600us;
+    for (int l = 0; l < LINKS; l++) begin
+      tables[l] = burst_table(l);
+      lk[l].delay = 20 + 24 * l;
+      lk[l].stall_limit = STALL_LIMIT;
+      block_beats[l] = blocks[l];
+      block_carriers[l] = used[l];
+    end
+    power_on_reset();
+    check_identity();
+    require_design_point();
+    start_traffic(4'b1111, tables, tables);
+    for (int l = 0; l < LINKS; l++) pattern_on[l] = 1'b1;
+    wait_sync(4'b1111, 3 * CYCLES_PER_HYPERFRAME);
+    strict_when_locked(4'b1111, 32);
+
+    // the rings fill, then 64 frames are counted
+    wait_frames(32);
+    for (int l = 0; l < LINKS; l++) begin
+      beats_from[l] = lk[l].beats_accepted;
+      waits_from[l] = block_waits[l];
+      carried_from[l] = 0;
+      for (int c = 0; c < used[l]; c++) carried_from[l] += lk[l].carried[c].size();
+    end
+    wait_frames(64);
+    for (int l = 0; l < LINKS; l++) begin
+      carried_to = 0;
+      for (int c = 0; c < used[l]; c++) carried_to += lk[l].carried[c].size();
+      if (block_waits[l] - waits_from[l] < 16)
+        fail($sformatf("link %0d: TX port waited inside a block %0d times in 64 frames", l,
+                       block_waits[l] - waits_from[l]));
+      if (lk[l].stall_worst >= STALL_LIMIT)
+        fail($sformatf("link %0d: TX port held a beat for %0d cycles at worst", l, lk[l].stall_worst));
+      note($sformatf("link %0d: in 64 frames %0d beats taken, %0d samples carried, %0d waits inside a block; longest wait %0d cycles",
+                     l, lk[l].beats_accepted - beats_from[l], carried_to - carried_from[l],
+                     block_waits[l] - waits_from[l], lk[l].stall_worst));
+      check_received(l, 64);
+      check_underruns(l);
+      reg_expect(link_reg(l, REG_RX_DROP), 32'h0);
+      reg_expect(link_reg(l, REG_RX_SYNC_LOSS), 32'h0);
+    end
+  endtask
+
   // core reset in a register access
 
   realtime reset_at;
@@ -1364,6 +1455,10 @@ module iqf_tb_repairs;
       renumber[l] = 1'b0;
       pattern_on[l] = 1'b0;
       pattern_beats[l] = 0;
+      block_beats[l] = 0;
+      block_carriers[l] = 1;
+      last_dest[l] = -1;
+      block_waits[l] = 0;
       sink_hold[l] = 1'b0;
       rx_ready[l] = 1'b1;
       rx_held[l] = 1'b0;
@@ -1384,6 +1479,7 @@ module iqf_tb_repairs;
     case (test_name)
       "sync_loss_commit": run_sync_loss_commit();
       "zero_num_carrier": run_zero_num_carrier();
+      "full_ring_bursts": run_full_ring_bursts();
       "reset_answer":     run_reset_answer();
       "shift_assertions": run_shift_assertions();
       default:            fail($sformatf("unknown run %s", test_name));
