@@ -38,7 +38,7 @@ $(BUILD)/sim/capture_reset.pass: $(BUILD)/sim/inputs.stamp $(BUILD)/sim/files.f
 
 # the repair runs, a bench of their own beside the locked one, at the RTL's NUM_CARRIERS and at 12
 # from a scratch copy of the RTL
-REPAIR_RUNS := sync_loss_commit zero_num_carrier reset_answer shift_assertions
+REPAIR_RUNS := sync_loss_commit zero_num_carrier full_ring_bursts reset_answer shift_assertions
 REPAIR_PASSES := $(foreach run,$(REPAIR_RUNS),$(BUILD)/sim/repair_$(run).pass $(BUILD)/sim/repair_$(run)_12.pass)
 SIM_RTL_12 := $(BUILD)/sim/carriers_12
 
