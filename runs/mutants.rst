@@ -442,3 +442,114 @@ write through both resets with ``rst_core_n`` released from 40 ns before
 ``rst_reg_n`` to 60 ns after it. Each catches its mutant, which was seen
 against the mutant before the run above (8,192 extra RX beats on link 2 for
 25; ``a write answered with reg_err took effect`` for 98).
+
+After release 1.4: the full flag of a stored beat
+-------------------------------------------------
+
+A one-line fault outside the sign-off's draw passed every bench run: in
+``iqf_tx_ingress.sv``, line 149, the branch of the full flag taken when a beat
+is stored compares the ring's level with ``FULL_LEVEL + 4`` instead of
+``FULL_LEVEL - 4``. A store that fills the ring then leaves ``blocked`` low, and
+a beat for the same carrier in the next cycle is written over the ring's oldest
+unread pair, as are up to three more after it. The branch for a cycle without a
+store still sets the flag, so the fault shows only when a link receives two
+beats in a row for one carrier as that carrier's ring fills. In the locked
+bench the round-robin source, which fills the rings, turns to the next of eight
+carriers after every beat, and the paced source, which can repeat a carrier,
+keeps the rings far from full. The repair bench's ``zero_num_carrier`` gives
+carrier 1 every fourth beat.
+
+With the fault in a scratch copy of the RTL outside the checkout, the simulator
+passed the locked bench's twelve runs and ``rtd_sync``, the capture reset run
+and the repair bench's four runs.
+
+The repair bench's run ``full_ring_bursts`` was added for it. Each link is
+offered a beat in every cycle, in blocks of consecutive beats for one carrier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Table
+     - Block
+   * - 0
+     - 8 carriers, 15-bit samples, 6 a frame
+     - 4 beats
+   * - 1
+     - 8 carriers, 13-bit samples, 5 a frame
+     - 3 beats
+   * - 2
+     - 2 carriers, 16-bit samples, 8 a frame
+     - 8 beats
+   * - 3
+     - 4 carriers, 14-bit samples, 7 a frame
+     - 2 beats
+
+Every table takes less than the port is offered, so the rings fill and the
+beats of a block wait behind their own carrier's full ring. The carriers of a
+link run at one rate, since a block that waits holds the port for every
+carrier behind it. The bench package checks each container against the
+samples the port took. The run requires, over 64 frames counted from 32 frames
+after every carrier is primed, that no container goes empty, that each link's
+port waits at least 16 times on a beat for the carrier of the beat it took
+before (a wait inside a block), that no wait reaches 48 cycles, that
+``TX_UNDERRUN`` matches the empty containers, and that the samples come back at
+``bb_rx`` with no drop or loss of sync.
+
+.. list-table:: ``full_ring_bursts`` in the simulator, 64 frames counted,
+   NUM_CARRIERS 8 (12 where it differs)
+   :header-rows: 1
+
+   * - Link
+     - Beats taken
+     - Samples carried
+     - Waits inside a block
+     - Longest wait, cycles
+   * - 0
+     - 1,536
+     - 3,072
+     - 48
+     - 27 (28)
+   * - 1
+     - 1,320 (1,321)
+     - 2,640
+     - 44
+     - 30
+   * - 2
+     - 544
+     - 1,088
+     - 68
+     - 28
+   * - 3
+     - 983
+     - 1,960
+     - 69
+     - 21
+
+The run passed on the RTL in the simulator at NUM_CARRIERS 8 and 12, for seed
+2 and at a ``clk_core`` period of 7.5 ns, and in Verilator in the sign-off's
+coverage checks of both levels with the same figures. On the scratch copy
+with the fault it failed in the simulator at NUM_CARRIERS 8 and 12 and in
+Verilator from zeros and from ones, with errors on all four links; the first
+was ``link 2: carrier 0 in frame n = 4 carries f130f55a 769366fe ... (8
+samples), expected dc6d2478 3cf25333 ... from sample 24`` at 8 carriers.
+
+The sign-off's coverage and mutant checks of both levels were run again with
+the new run (``signoff run signoff/iqf_link.toml --only coverage,mutants -j 4``
+and the same for the top, on the tree of commit cc9f988). Both passed, with
+release 1.4's figures: partition 93.3% of all mutants and 100% in control by
+the design's own bench, survivors 29 and 31; top 93.3% and 90%, survivor 105,
+with 18, 25 and 98 caught only by the extra benches; coverage 100% / 99.5% and
+99.9% / 99.3% of lines and branches. The draw holds no mutant at line 149's
+stored branch, so the fault stays outside the figures. It is caught only by
+an extra bench, which a release does not count.
+
+The run has limits of its own. Its beats never carry ``tuser`` and no restart
+or table switch falls inside the bursts; every carrier of a link runs at an
+integer rate with ``den = 1``; it bounds a wait by 48 cycles, not by the
+specification's frames and slice. It does not measure how full a ring is when
+``tready`` falls, since the samples read ahead of the link blur the count at
+the ports. A scratch copy whose full flag rises one pair early (``FULL_LEVEL -
+6`` and ``FULL_LEVEL - 4`` in line 149) passed the run in the simulator: the
+port waits with one free pair in the ring, and every container still carries
+the samples the port took.
