@@ -544,6 +544,12 @@ with 18, 25 and 98 caught only by the extra benches; coverage 100% / 99.5% and
 stored branch, so the fault stays outside the figures. It is caught only by
 an extra bench, which a release does not count.
 
+The development build then ran ``make signoff CHECK_JOBS=4`` at 042af80 on the
+layouts of release 1.4, which it kept (DEF and GDS equal release 1.4's to the
+byte): status 0, SIGNOFF PASS on the partition (30 checks) and the top (31
+checks) with the same mutant and coverage figures, the shift configurations,
+every project check, 24 simulator runs and the hand-off.
+
 The run has limits of its own. Its beats never carry ``tuser`` and no restart
 or table switch falls inside the bursts; every carrier of a link runs at an
 integer rate with ``den = 1``; it bounds a wait by 48 cycles, not by the

@@ -105,3 +105,5 @@ iqf_link,docs_1_4,2026-12-28,a7d8fbc,signoff,+0.430,0.00,+0.074,0,0,595279,docum
 iqf_top,docs_1_4,2026-12-28,a7d8fbc,signoff,+0.098,0.00,+0.025,0,0,576498,same run; SIGNOFF PASS 31 checks; project checks and 22 simulator runs passed; DEF and GDS equal release 1.4; make pin-figures gave the integration notes pin table
 iqf_link,ring_full_bench,2026-12-28,cc9f988,coverage+mutants,,,,,,,"signoff --only coverage,mutants -j 4 with the repair bench's new run full_ring_bursts: PASS both; 93.3% all and 100% control by the design's own bench; survivors 29 and 31; coverage 100% / 99.5%"
 iqf_top,ring_full_bench,2026-12-28,cc9f988,coverage+mutants,,,,,,,"same; PASS both; 93.3% and 90%; survivor 105; 18 25 98 by extra benches; coverage 99.9% / 99.3%; full_ring_bursts passes in the simulator at 8 and 12 carriers and fails on the line-149 fault in the simulator and Verilator on all four links"
+iqf_link,ring_full_bench,2026-12-28,042af80,signoff,+0.430,0.00,+0.074,0,0,595279,"development build make signoff CHECK_JOBS=4 from 15:28 (layout stages reused, extraction redone); status 0; SIGNOFF PASS 30 checks; DEF and GDS equal release 1.4"
+iqf_top,ring_full_bench,2026-12-28,042af80,signoff,+0.098,0.00,+0.025,0,0,576498,"same run; SIGNOFF PASS 31 checks; shift power ir grid passed; project checks and 24 simulator runs passed; hand-off 25 files a level; make pin-figures: scan_en 34.7 fF"
